@@ -1,0 +1,132 @@
+// Carry-save deposit compressor of one local segment, shared by the sets.
+module esu_segment_deposit #(
+    parameter int ACTIVE_SETS = 2
+) (
+    input  logic [ACTIVE_SETS-1:0]    set_select,     // one-hot depositing set, zero if none
+    input  logic [ACTIVE_SETS*56-1:0] sum,
+    input  logic [ACTIVE_SETS*56-1:0] carry,
+    input  logic [ACTIVE_SETS*8-1:0]  count,
+    input  logic [ACTIVE_SETS*10-1:0] pending,
+    input  logic [223:0]              chunk,          // already complemented for negative chunks
+    input  logic [3:0]                chunk_select,   // port p targets this segment
+    input  logic [3:0]                chunk_negative,
+    input  logic                      drain,
+    output logic [55:0]               sum_next,
+    output logic [55:0]               carry_next,
+    output logic [7:0]                count_next,
+    output logic [7:0]                count_current
+);
+
+    logic [55:0] sum_operand;
+    logic [55:0] carry_operand;
+    logic [9:0]  pending_operand;
+    logic [3:0]  negative;
+    logic [2:0]  negative_count;
+
+    logic [58:0] operand [7];
+    logic [58:0] sum1;
+    logic [58:0] carry1;
+    logic [58:0] sum2;
+    logic [58:0] carry2;
+    logic [58:0] sum3;
+    logic [58:0] carry3;
+    logic [58:0] sum4;
+    logic [58:0] carry4;
+    logic [58:0] sum5;
+    logic [58:0] carry5;
+
+    logic [7:0] count_base;
+    logic [3:0] overflow;
+
+    // SET SELECT
+    always_comb begin
+        sum_operand = '0;
+        carry_operand = '0;
+        count_current = '0;
+        pending_operand = '0;
+        for (int s = 0; s < ACTIVE_SETS; s++) begin
+            if (set_select[s]) begin
+                sum_operand = sum_operand | sum[56*s +: 56];
+                carry_operand = carry_operand | carry[56*s +: 56];
+                count_current = count_current | count[8*s +: 8];
+                pending_operand = pending_operand | pending[10*s +: 10];
+            end
+        end
+    end
+
+    // OPERANDS
+    assign operand[0] = {3'b000, sum_operand};
+    assign operand[1] = {3'b000, carry_operand};
+    assign operand[2] = {3'b000, {46{pending_operand[9]}}, pending_operand};
+
+    for (genvar p = 0; p < 4; p++) begin : g_port
+        assign operand[3+p] = {3'b000, chunk[56*p +: 56] & {56{chunk_select[p]}}};
+    end
+
+    assign negative = chunk_negative & chunk_select;
+
+    // COMPRESSOR TREE
+    // Each negative chunk needs a +1, which goes into the free LSB of one carry vector.
+    esu_csa #(.WIDTH(59)) u_level1_a (
+        .a        (operand[0]),
+        .b        (operand[1]),
+        .c        (operand[3]),
+        .carry_in (negative[0]),
+        .sum      (sum1),
+        .carry    (carry1)
+    );
+
+    esu_csa #(.WIDTH(59)) u_level1_b (
+        .a        (operand[4]),
+        .b        (operand[5]),
+        .c        (operand[6]),
+        .carry_in (negative[1]),
+        .sum      (sum2),
+        .carry    (carry2)
+    );
+
+    esu_csa #(.WIDTH(59)) u_level2 (
+        .a        (sum1),
+        .b        (carry1),
+        .c        (sum2),
+        .carry_in (negative[2]),
+        .sum      (sum3),
+        .carry    (carry3)
+    );
+
+    esu_csa #(.WIDTH(59)) u_level3 (
+        .a        (carry2),
+        .b        (operand[2]),
+        .c        (sum3),
+        .carry_in (negative[3]),
+        .sum      (sum4),
+        .carry    (carry4)
+    );
+
+    esu_csa #(.WIDTH(59)) u_level4 (
+        .a        (sum4),
+        .b        (carry4),
+        .c        (carry3),
+        .carry_in (1'b0),
+        .sum      (sum5),
+        .carry    (carry5)
+    );
+
+    assign sum_next = sum5[55:0];
+    assign carry_next = carry5[55:0];
+
+    // CARRY COUNT
+    // A complemented chunk and a sign-extended negative pending value each add 2^56 too much.
+    always_comb begin
+        negative_count = 3'd0;
+        for (int p = 0; p < 4; p++) begin
+            negative_count = negative_count + {2'b00, negative[p]};
+        end
+        negative_count = negative_count + {2'b00, pending_operand[9]};
+    end
+
+    assign count_base = drain ? 8'd0 : count_current;
+    assign overflow = {1'b0, sum5[58:56]} + {1'b0, carry5[58:56]};
+    assign count_next = count_base - {5'b00000, negative_count} + {4'b0000, overflow};
+
+endmodule
