@@ -1,0 +1,119 @@
+# Each mode's file sets esu_mode and sources this one; the flow reads it alone
+if {![info exists ::esu_mode]} {
+    set ::esu_mode flow
+}
+set test_clock [expr {$::esu_mode in {shift capture}}]
+
+# CLOCKS
+# Times in ps, loads in fF
+set clk_period [expr {$test_clock ? 10000 : 943}]
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# In test mode the clock mux gives the TAP flops clk, so tck reaches no register and has no clock
+if {!$test_clock} {
+    create_clock -name tck -period 20000 [get_ports tck]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+switch $::esu_mode {
+    func - mbist {
+        # Functional and BIST modes hold the scan enable low
+        set_case_analysis 0 [get_ports scan_en]
+        # Test mode is off, so the clock mux passes tck
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Shift holds the scan enable high
+        set_case_analysis 1 [get_ports scan_en]
+        # Test mode selects clk at the clock mux
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # Capture pulses with the scan enable low
+        set_case_analysis 0 [get_ports scan_en]
+        # Test mode selects clk at the clock mux
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    flow {
+        # The flow leaves scan_en free so that repair sees the enable and shift paths, and keeps test mode off
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    default {
+        error "elorn_esu.sdc: unknown mode $::esu_mode"
+    }
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# OPERANDS
+set operand_inputs [get_ports {op_valid op_data* op_lane_en* op_ctx* op_last}]
+set_input_delay {*}$core_clock -max 425 $operand_inputs
+set_input_delay {*}$core_clock -min 0 $operand_inputs
+set_output_delay {*}$core_clock -max 380 [get_ports op_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports op_ready]
+
+# RESULTS
+set result_outputs [get_ports {res_valid res_data* res_flags* res_ctx*}]
+set_output_delay {*}$core_clock -max 380 $result_outputs
+set_output_delay {*}$core_clock -min 0 $result_outputs
+set_input_delay {*}$core_clock -max 425 [get_ports res_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports res_ready]
+
+# REGISTER PORT
+# rst_n comes from the core's reset register beside the register file, so it shares this budget
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* rst_n}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$core_clock -max 470 $register_inputs
+set_input_delay {*}$core_clock -min 0 $register_inputs
+set_output_delay {*}$core_clock -max 470 $register_outputs
+set_output_delay {*}$core_clock -min 0 $register_outputs
+
+# TAP
+set tap_inputs [get_ports {tap_tms tap_tdi}]
+if {$test_clock} {
+    set tap_clock $core_clock
+    set tap_budget [expr {0.4 * $clk_period}]
+} else {
+    set tap_clock [at_mean_arrival tck]
+    set tap_budget 8000
+}
+set_input_delay {*}$tap_clock -max $tap_budget $tap_inputs
+set_input_delay {*}$tap_clock -min 0 $tap_inputs
+set_output_delay {*}$tap_clock -max $tap_budget [get_ports tap_tdo]
+set_output_delay {*}$tap_clock -min 0 [get_ports tap_tdo]
+
+# SCAN AND TEST CONTROLS
+# The tester drives the scan pins from the same timing set as the TAP, so they get 40% of the period
+# of clk, which shifts them in test mode and leaves them idle otherwise.
+set scan_budget [expr {0.4 * $clk_period}]
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# CROSSINGS
+if {!$test_clock} {
+    # The start toggle and the macro select leave tck for clk through a synchronizer or as a static
+    # value, so one clk period bounds them and hold has no meaning
+    set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+    # Asynchronous crossing, bounded above
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+    # BIST done enters tck through a synchronizer and the BIST results are stable once done is seen,
+    # so one clk period bounds them and hold has no meaning
+    set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+    # Asynchronous crossing, bounded above
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+}

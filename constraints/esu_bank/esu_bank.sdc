@@ -1,0 +1,110 @@
+# Each mode's file sets esu_mode and sources this one; the flow reads it alone
+if {![info exists ::esu_mode]} {
+    set ::esu_mode flow
+}
+set test_clock [expr {$::esu_mode in {shift capture}}]
+
+# CLOCK
+# Times in ps, loads in fF
+set clk_period [expr {$test_clock ? 10000 : 943}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+switch $::esu_mode {
+    func - mbist {
+        # Functional and BIST modes hold the scan enable low
+        set_case_analysis 0 [get_ports scan_en]
+        # Test mode is off outside scan
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Shift holds the scan enable high
+        set_case_analysis 1 [get_ports scan_en]
+        # Scan runs in test mode
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # Capture pulses with the scan enable low
+        set_case_analysis 0 [get_ports scan_en]
+        # Scan runs in test mode
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    flow {
+        # The flow leaves scan_en free so that repair sees the enable and shift paths, and keeps test mode off
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    default {
+        error "esu_bank.sdc: unknown mode $::esu_mode"
+    }
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAM has a typical view only, so its own arcs get 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# BOUNDARY
+# The flow's database also gives the bank's timing views, where a driver on clk would be counted into
+# every arc, so only the sign-off modes drive the clock pin
+set driven [all_inputs]
+if {$::esu_mode eq "flow"} {
+    set driven [delete_from_list $driven [get_ports clk]]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set bank_clock [at_mean_arrival clk]
+
+# INPUTS FROM THE SPINE
+# The top's bank-edge register (55 ps to Q) and up to 60 um of spine wire with two repeaters (110 ps)
+# reach the pin by 165 ps, and 300 ps leaves room for the top's skew.
+set spine_inputs [get_ports {rst_n bank_first bank_last dep_* port_* pass_start pass_set* pass_slot mem_* bist_start bist_select}]
+set_input_delay {*}$bank_clock -max 300 $spine_inputs
+
+# A handoff gets its hold margin from delay cells between the pin and the port register, so the
+# minimum lets the sending register run 50 ps ahead of this bank's mean arrival.
+set_input_delay {*}$bank_clock -min -50 $spine_inputs
+
+# OUTPUTS TO THE SPINE
+# The first digit-bus stage sits across the spine: 60 um with two repeaters (110 ps), the OR of a bank
+# column (40 ps) and setup (25 ps), so 400 ps outside leaves 483 ps from the output register.
+set spine_outputs [get_ports {digit* bist_done bist_fail* bist_signature*}]
+set_output_delay {*}$bank_clock -max 400 $spine_outputs
+set_output_delay {*}$bank_clock -min 0 $spine_outputs
+
+# RING
+# Only wire joins two banks, at most 50 um across the spine (30 ps). The sender keeps 433 ps from its
+# clock to the pin and the receiver 443 ps from the pin to its register, which with the wire fills 913 ps.
+set ring_inputs [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+set_input_delay {*}$bank_clock -max 470 $ring_inputs
+set_output_delay {*}$bank_clock -max 480 $ring_outputs
+
+# Delay cells in the receiving bank cover 50 ps of skew between neighbours at the fast corner,
+# against 18 ps for a branch balanced by buffers on one side and by wire on the other.
+set_input_delay {*}$bank_clock -min -50 $ring_inputs
+set_output_delay {*}$bank_clock -min 0 $ring_outputs
+
+# SCAN
+# scan_in comes from the top's lockup latch at the clock pin, open while clk is low: 60 ps through the
+# latch and 40 ps of wire after the falling edge, doubled for margin.
+set_input_delay {*}$bank_clock -clock_fall -max 200 [get_ports scan_in*]
+set_input_delay {*}$bank_clock -clock_fall -min -50 [get_ports scan_in*]
+
+# scan_out leaves the bank's own lockup latch for a top flop within 30 um (20 ps of wire and 25 ps
+# of setup).
+set_output_delay {*}$bank_clock -max 150 [get_ports scan_out*]
+set_output_delay {*}$bank_clock -min 0 [get_ports scan_out*]
+
+# TEST CONTROLS
+# scan_en and test_mode come from the top's pins through its buffer tree: 377 ps outside the top
+# (40% of the period) and 150 ps of tree, rounded to 550 ps.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$bank_clock -max 550 $test_inputs
+set_input_delay {*}$bank_clock -min -50 $test_inputs

@@ -1,0 +1,68 @@
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+
+export DESIGN_NAME = esu_bank
+export DESIGN_NICKNAME = esu_bank
+export PLATFORM = asap7
+
+# LIBRARIES
+# Synthesis maps at the slow corner, and every later stage repairs at both ends. The first flavour
+# gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Read only when the typical timing view is written
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT)/constraints/esu_bank/esu_bank.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_HIERARCHICAL = 1
+
+# Modules keep their names, and constants still cross their edges; without that a tied input of a
+# kept module leaves a constant net of 125 loads that no repair touches
+export SYNTH_OPT_HIER = 1
+
+# The stock full-adder map and synthesis's own ABC pass leave carry-save trees slow at this size
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+# The outline, the SRAM slots and the pin edges come from flow/floorplan.py
+include $(FLOORPLAN_DIR)/area.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(PROJECT)/flow/esu_bank/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/post_floorplan.tcl
+export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
+export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# Port budgets count from the mean arrival at the registers, which exists only once the tree is
+# built, so the tree step skips its own repair and the hook repairs after reading the SDC again
+export SKIP_CTS_REPAIR_TIMING = 1
+export ESU_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# ABSTRACT
+export ABSTRACT_SOURCE ?= 3_place

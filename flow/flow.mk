@@ -1,0 +1,46 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_CORES ?= 8
+PYTHON ?= python3
+
+# The platform overwrites a design's DONT_USE_CELLS, so the list goes on make's command line.
+# DFFHQx4 has no scan twin, which keeps every flop swappable for SDFH.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+BANK_BUILD = $(FLOW_BUILD)/esu_bank
+BANK_RESULTS = $(BANK_BUILD)/results/asap7/esu_bank/base
+BANK_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/esu_bank/config.mk WORK_HOME=$(BANK_BUILD)
+
+TOP_BUILD = $(FLOW_BUILD)/elorn_esu
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/elorn_esu/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/elorn_esu/config.mk WORK_HOME=$(TOP_BUILD)
+
+FLOW_STAGES = synth floorplan place cts route finish
+
+.PHONY: $(addprefix bank-,$(FLOW_STAGES) views) $(addprefix top-,$(FLOW_STAGES))
+
+# BANK
+$(BANK_BUILD)/floorplan/area.mk: flow/floorplan.py
+	$(PYTHON) flow/floorplan.py esu_bank $(dir $@)
+
+$(addprefix bank-,$(FLOW_STAGES)): bank-%: $(BANK_BUILD)/floorplan/area.mk
+	$(BANK_FLOW) $*
+
+# Each timing view is written in a session with one corner loaded, because with both the fast view
+# takes the slow clock-to-output. The top and sign-off read the copies in build/views.
+VIEWS = $(CURDIR)/build/views
+
+bank-views: $(BANK_BUILD)/floorplan/area.mk
+	$(BANK_FLOW) do-generate_abstract CORNERS=slow
+	$(BANK_FLOW) do-generate_abstract CORNERS=fast
+	$(BANK_FLOW) do-generate_abstract CORNERS=typical
+	mkdir -p $(VIEWS)
+	cp $(addprefix $(BANK_RESULTS)/esu_bank,.lef _slow.lib _fast.lib _typical.lib) $(VIEWS)
+
+# TOP
+$(TOP_BUILD)/floorplan/area.mk: flow/floorplan.py $(VIEWS)/esu_bank.lef
+	$(PYTHON) flow/floorplan.py elorn_esu $(dir $@) --bank-lef $(VIEWS)/esu_bank.lef
+
+$(addprefix top-,$(FLOW_STAGES)): top-%: $(TOP_BUILD)/floorplan/area.mk
+	$(TOP_FLOW) $*
