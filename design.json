@@ -77,7 +77,8 @@
    "+test=resets +seed=1",
    "+test=registers",
    "+test=tap",
-   "+test=tapreset +seed=1"
+   "+test=tapreset +seed=1",
+   "+test=bistfault +sram_fault=u_bank0.u_sram1,a7,46,1"
   ]
  },
  "spec": "doc/plan.rst",

@@ -30,7 +30,7 @@ their ``test`` argument.
        with its own normalizer state. A last beat waits before its first
        deposit until a result slot is free, so a pass always starts 3 or 4 cycles
        after the last deposit.
-     - ``test=latency``, back-to-back vectors of 1, 8 and 40 beats on several
+     - ``test=backtoback``, back-to-back vectors of 1, 8 and 40 beats on several
        contexts, each result asserted within 96 cycles
    * - R2
      - high
@@ -39,7 +39,7 @@ their ``test`` argument.
        dropped.
      - A result queue with one entry per pass in flight, reserved before the
        pass starts. The 96 cycles count with ``res_ready`` high.
-     - ``test=backpressure``, random ``res_ready``, no result lost, duplicated
+     - ``test=backtoback`` and ``test=random``, random ``res_ready``, no result lost, duplicated
        or changed
    * - R3
      - high
@@ -49,7 +49,7 @@ their ``test`` argument.
      - On a start the unit drops ``op_ready``, waits until no park, restore or
        pass is in flight, marks every parked context empty, sets
        STATUS.contexts_lost, and only then starts the engines.
-     - ``test=bist_traffic``, start with parked contexts and traffic in
+     - ``test=tap``, start with parked contexts and traffic in
        flight, status bit, lost contexts, BIST pass on good memories
    * - R4
      - high
@@ -58,7 +58,7 @@ their ``test`` argument.
      - A pairing stage picks in each group of four lanes the pairing with the
        fewest shared banks. Spread data is defined as beats that admit a
        pairing with no collision.
-     - ``test=throughput``, spread and one-segment figures against 800 and 400
+     - ``test=workload``, spread and one-segment figures against 800 and 400
        per 100 cycles, random segments as information
    * - R5
      - high
@@ -77,7 +77,7 @@ their ``test`` argument.
      - A drain carries its set and waits in the receiving segment's pending
        count until the set deposits, parks or resolves, so a set change costs
        no cycle.
-     - ``test=alternate``, spread and one-segment data, results checked and
+     - ``test=contexts``, spread and one-segment data, results checked and
        rate printed
    * - R7
      - medium
@@ -88,7 +88,7 @@ their ``test`` argument.
      - Drains launch only in deposit cycles of their set, later counts stay in
        K for the pass or park, each ring link has separate drain and pass
        fields, and the budget gives drains three cycles to land.
-     - ``test=drain``, one segment filled with maximal chunks of both signs
+     - ``test=directed``, one segment filled with maximal chunks of both signs
        until its count crosses 32 on the last beat and at a park, exact
        against the model, latency asserted
    * - R8
@@ -99,7 +99,7 @@ their ``test`` argument.
      - The normalizer keeps a positive and a negative-magnitude hypothesis,
        each with its highest nonzero digit, the digit directly below and a
        sticky bit, and the final sign selects one.
-     - ``test=normalize``, both vectors, random vectors with wide exponent
+     - ``test=directed``, both vectors, random vectors with wide exponent
        gaps and negative powers of two
    * - R9
      - medium
@@ -108,7 +108,7 @@ their ``test`` argument.
        is rounded, so one result is wrong.
      - At ``op_last`` the special-value record moves into the pass slot and
        travels with the pass to the rounder.
-     - ``test=special``, back-to-back vectors on one context with infinities,
+     - ``test=directed``, back-to-back vectors on one context with infinities,
        NaNs and all -0 inputs
    * - R10
      - medium
@@ -117,7 +117,7 @@ their ``test`` argument.
        ``op_ready`` low and erases parked contexts.
      - The start is a toggle event. ``rst_n`` clears the clk-side BIST state,
        and the clk-side reference follows the synchronizer during reset.
-     - ``test=reset``, random start states with TCK idle, ``op_ready`` up
+     - ``test=resets``, random start states with TCK idle, ``op_ready`` up
        after the specified reset and no BIST run, gate-level runs from random
        states
    * - R11
@@ -151,7 +151,7 @@ their ``test`` argument.
        drain lands at t+3. A loses the count and B gains it.
      - A park reads no segment until three cycles after the set's last
        deposit, and the parked word includes the pending drains.
-     - ``test=park_drain``, a park directly after a drain launch, exact
+     - ``test=directed``, a park directly after a drain launch, exact
        against the model
    * - S2
      - high
@@ -161,7 +161,7 @@ their ``test`` argument.
        contexts.
      - BIST_CTRL flips the start toggle only when its key field holds
        ``32'hB15C_5A3C``, and Test-Logic-Reset never changes the toggle.
-     - ``test=tap_reset`` from random TAP states with parked contexts, TAP
+     - ``test=tapreset`` from random TAP states with parked contexts, TAP
        unit testbench
    * - C1
      - change
@@ -172,4 +172,4 @@ their ``test`` argument.
        bank cycle stays on one set. Spread data keeps 8 a cycle and one
        segment 4. Random segments drop from the plan's estimate of about 7 to
        about 4.5, which is information only.
-     - ``test=throughput``, ``test=alternate``
+     - ``test=workload``, ``test=contexts``

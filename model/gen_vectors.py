@@ -379,6 +379,11 @@ def directed(rng):
     stream.vector(7, [f(3.0), ninf, pinf])
     stream.vector(7, [])
     stream.vector(7, [f(-1.0), f(1.0)], mode=2)
+
+    # R7 negative drains out of the sixth bank cross the wrap and wait in P for the pass
+    for segment in (5, 11):
+        for count in range(24, 48, 4):
+            stream.vector(53, [maximal(1, segment)] * count, sync=True, gap=2)
     return stream
 
 

@@ -9,6 +9,7 @@ gds = "build/flow/elorn_esu/results/asap7/elorn_esu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64_model.sv"]
 
 [[macro]]
 name = "esu_bank"

@@ -8,6 +8,7 @@ gds = "build/flow/esu_bank/results/asap7/esu_bank/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64_model.sv"]
 
 # MODES
 

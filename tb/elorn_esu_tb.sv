@@ -57,6 +57,9 @@ module elorn_esu_tb;
     localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
     localparam logic [3:0] IR_BYPASS = 4'b1111;
     localparam int MACROS = 12;
+    localparam int FAULT_MACRO = 1;                   // bank 0, SRAM 1
+    localparam logic [7:0] FAULT_ADDRESS = 8'hA7;     // the word 4c + 3 that parking never uses
+    localparam logic [5:0] FAULT_BIT = 6'd46;
 
     // DUT PORTS
     logic         clk;
@@ -1091,6 +1094,36 @@ module elorn_esu_tb;
         test_stream("tapreset", 4000);
     endtask
 
+    // The run's +sram_fault makes the model's cell at FAULT_ADDRESS, FAULT_BIT of FAULT_MACRO stuck
+    task automatic test_bist_fault();
+        logic [63:0] captured;
+        logic [47:0] status;
+        longint started;
+        tap_lock();
+        tap_reset();
+        tap_ir(IR_BIST_CTRL);
+        tap_dr(36, {28'h0, 4'(FAULT_MACRO), BIST_KEY}, captured, 1'b0);
+        wait (!op_ready);
+        started = cycle;
+        wait (op_ready);
+        if (cycle - started < BIST_OPERATIONS)
+            fail($sformatf("op_ready low for only %0d cycles during BIST", cycle - started));
+        for (int macro = 0; macro < MACROS; macro++) begin
+            if (macro != FAULT_MACRO) begin
+                check_macro(macro);
+                continue;
+            end
+            select_macro(macro);
+            read_status(status);
+            if (status[47] !== 1'b1 || status[46] !== 1'b1 || status[39:32] !== FAULT_ADDRESS ||
+                status[45:40] !== FAULT_BIT || status[31:0] === signature_memory[0])
+                fail($sformatf("faulty macro %0d: done %b fail %b address %02h bit %0d signature %08h",
+                               macro, status[47], status[46], status[39:32], status[45:40], status[31:0]));
+        end
+        tap_busy = 1'b0;
+        register_expect(ADDRESS_STATUS, 32'h0);
+    endtask
+
     // MAIN
     initial begin
         int watchdog_us;
@@ -1202,6 +1235,7 @@ module elorn_esu_tb;
             "registers":  test_registers();
             "tap":        test_tap();
             "tapreset":   test_tap_reset();
+            "bistfault":  test_bist_fault();
             default:      fail({"unknown test ", test_name});
         endcase
 

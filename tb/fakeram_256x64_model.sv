@@ -1,0 +1,126 @@
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    parameter BITS = 64;
+    parameter WORD_DEPTH = 256;
+    parameter ADDR_WIDTH = 8;
+    parameter corrupt_mem_on_X_p = 1;
+
+    output reg [BITS-1:0]   rd_out;
+    input  [ADDR_WIDTH-1:0] addr_in;
+    input                   we_in;
+    input  [BITS-1:0]       wd_in;
+    input                   clk;
+    input                   ce_in;
+
+    reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+    // FAULT SELECTION
+    // +sram_fault=INSTANCE,ADDRESS,BIT,VALUE puts one stuck-at cell into every instance whose path
+    // contains INSTANCE (hex address, decimal bit and value). Characters other than letters, digits
+    // and underscores compare as one dot, so one pattern such as u_bank3.u_sram1 matches RTL and
+    // netlist paths alike and needs no quoting in a shell.
+    bit                  faulty;
+    reg [ADDR_WIDTH-1:0] fault_address;
+    int                  fault_bit;
+    bit                  fault_value;
+
+    function automatic string plain_path(input string text);
+        string result;
+        bit separator;
+        byte character;
+        result = "";
+        separator = 1'b0;
+        for (int index = 0; index < text.len(); index++) begin
+            character = text[index];
+            if ((character >= "a" && character <= "z") || (character >= "A" && character <= "Z") ||
+                (character >= "0" && character <= "9") || character == "_") begin
+                if (separator && result.len() > 0)
+                    result = {result, "."};
+                result = $sformatf("%s%c", result, character);
+                separator = 1'b0;
+            end else begin
+                separator = 1'b1;
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic bit contains(input string text, input string part);
+        for (int index = 0; index + part.len() <= text.len(); index++)
+            if (text.substr(index, index + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    string setting;
+    string instance_text;
+    string address_text;
+    string bit_text;
+    string value_text;
+    string part;
+    int    field;
+    int    address;
+    int    value;
+
+    initial begin
+        faulty = 1'b0;
+        fault_address = '0;
+        fault_bit = 0;
+        fault_value = 1'b0;
+        if ($value$plusargs("sram_fault=%s", setting)) begin
+            field = 0;
+            part = "";
+            for (int index = 0; index <= setting.len(); index++) begin
+                if (index < setting.len() && setting[index] != ",") begin
+                    part = $sformatf("%s%c", part, setting[index]);
+                end else begin
+                    case (field)
+                        0: instance_text = part;
+                        1: address_text = part;
+                        2: bit_text = part;
+                        3: value_text = part;
+                        default: ;
+                    endcase
+                    field++;
+                    part = "";
+                end
+            end
+            if (field != 4 || instance_text.len() == 0 || $sscanf(address_text, "%h", address) != 1 ||
+                $sscanf(bit_text, "%d", fault_bit) != 1 || $sscanf(value_text, "%d", value) != 1 ||
+                address < 0 || address >= WORD_DEPTH || fault_bit < 0 || fault_bit >= BITS || value < 0 || value > 1)
+                $error("+sram_fault=%s is not INSTANCE,ADDRESS,BIT,VALUE", setting);
+            else if (contains(plain_path($sformatf("%m")), plain_path(instance_text))) begin
+                faulty = 1'b1;
+                fault_address = ADDR_WIDTH'(address);
+                fault_value = value[0];
+                $display("%m: bit %0d of word %0h stuck at %0d", fault_bit, fault_address, fault_value);
+            end
+        end
+    end
+
+    // ACCESS
+    // A write replaces the word. The stuck cell shows on every read of its word.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
+                for (int word = 0; word < WORD_DEPTH; word++)
+                    mem[word] <= 'x;
+            end else if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+            if (faulty && addr_in == fault_address)
+                rd_out[fault_bit] <= fault_value;
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
