@@ -86,14 +86,14 @@ module esu_bank #(
     logic [9:0]          land_target;
     logic [9:0]          land_sum;
 
-    logic [SEGMENTS-1:0][55:0] segment_sum;
-    logic [SEGMENTS-1:0][55:0] segment_carry;
+    logic [SEGMENTS-1:0][58:0] segment_sum;
+    logic [SEGMENTS-1:0][58:0] segment_carry;
     logic [SEGMENTS-1:0][7:0]  segment_count;
     logic [SEGMENTS-1:0][9:0]  segment_pending;
     logic [SEGMENTS-1:0]       segment_over_threshold;
 
-    logic [6:0][55:0] deposit_sum;
-    logic [6:0][55:0] deposit_carry;
+    logic [6:0][58:0] deposit_sum;
+    logic [6:0][58:0] deposit_carry;
     logic [6:0][7:0]  deposit_count;
     logic [6:0][7:0]  current_count;
     logic [6:0]       drain;
@@ -247,8 +247,8 @@ module esu_bank #(
 
     // DEPOSIT COMPRESSORS
     for (genvar j = 0; j < 7; j++) begin : g_deposit
-        logic [ACTIVE_SETS-1:0][55:0] set_sum;
-        logic [ACTIVE_SETS-1:0][55:0] set_carry;
+        logic [ACTIVE_SETS-1:0][58:0] set_sum;
+        logic [ACTIVE_SETS-1:0][58:0] set_carry;
         logic [ACTIVE_SETS-1:0][7:0]  set_count;
         logic [ACTIVE_SETS-1:0][9:0]  set_pending;
 

@@ -11,8 +11,8 @@ module esu_park_unit #(
     input  logic [SET_BITS-1:0]    mem_set,
     input  logic [5:0]             mem_context,
     input  logic [1:0]             mem_step,
-    input  logic [SEGMENTS*56-1:0] sum,
-    input  logic [SEGMENTS*56-1:0] carry,
+    input  logic [SEGMENTS*59-1:0] sum,
+    input  logic [SEGMENTS*59-1:0] carry,
     input  logic [SEGMENTS*8-1:0]  count,
     input  logic [SEGMENTS*10-1:0] pending,
     output logic [SEGMENTS-1:0]    clear,
@@ -39,14 +39,29 @@ module esu_park_unit #(
     logic [SET_BITS-1:0] read_set [2];
     logic [1:0]          read_index [2];
 
-    logic [55:0] low_sum;
-    logic [55:0] low_carry;
+    logic [58:0] low_sum_operand;
+    logic [58:0] low_carry_operand;
+    logic [7:0]  low_count_operand;
+    logic [9:0]  low_pending_operand;
+    logic [58:0] high_sum_operand;
+    logic [58:0] high_carry_operand;
+    logic [7:0]  high_count_operand;
+    logic [9:0]  high_pending_operand;
+    logic [57:0] low_partial_sum_next;
+    logic [57:0] low_partial_carry_next;
+    logic [57:0] high_partial_sum_next;
+    logic [57:0] high_partial_carry_next;
+
+    logic [57:0] low_partial_sum;
+    logic [57:0] low_partial_carry;
     logic [7:0]  low_count;
-    logic [9:0]  low_pending;
-    logic [55:0] high_sum;
-    logic [55:0] high_carry;
+    logic [2:0]  low_sum_top;
+    logic [2:0]  low_carry_top;
+    logic [57:0] high_partial_sum;
+    logic [57:0] high_partial_carry;
     logic [7:0]  high_count;
-    logic [9:0]  high_pending;
+    logic [2:0]  high_sum_top;
+    logic [2:0]  high_carry_top;
     logic [55:0] low_digit;
     logic [9:0]  low_count_out;
     logic [55:0] high_digit;
@@ -84,55 +99,54 @@ module esu_park_unit #(
     // PARK OPERANDS
     // SRAM 0 takes local segments 0 to 3, SRAM 1 takes 4 to 6.
     always_comb begin
-        low_sum = '0;
-        low_carry = '0;
-        low_count = '0;
-        low_pending = '0;
-        high_sum = '0;
-        high_carry = '0;
-        high_count = '0;
-        high_pending = '0;
+        low_sum_operand = '0;
+        low_carry_operand = '0;
+        low_count_operand = '0;
+        low_pending_operand = '0;
+        high_sum_operand = '0;
+        high_carry_operand = '0;
+        high_count_operand = '0;
+        high_pending_operand = '0;
         for (int s = 0; s < ACTIVE_SETS; s++) begin
             for (int j = 0; j < 7; j++) begin
                 if (park[7*s+j] && j < 4) begin
-                    low_sum = low_sum | sum[56*(7*s+j) +: 56];
-                    low_carry = low_carry | carry[56*(7*s+j) +: 56];
-                    low_count = low_count | count[8*(7*s+j) +: 8];
-                    low_pending = low_pending | pending[10*(7*s+j) +: 10];
+                    low_sum_operand = low_sum_operand | sum[59*(7*s+j) +: 59];
+                    low_carry_operand = low_carry_operand | carry[59*(7*s+j) +: 59];
+                    low_count_operand = low_count_operand | count[8*(7*s+j) +: 8];
+                    low_pending_operand = low_pending_operand | pending[10*(7*s+j) +: 10];
                 end
                 if (park[7*s+j] && j >= 4) begin
-                    high_sum = high_sum | sum[56*(7*s+j) +: 56];
-                    high_carry = high_carry | carry[56*(7*s+j) +: 56];
-                    high_count = high_count | count[8*(7*s+j) +: 8];
-                    high_pending = high_pending | pending[10*(7*s+j) +: 10];
+                    high_sum_operand = high_sum_operand | sum[59*(7*s+j) +: 59];
+                    high_carry_operand = high_carry_operand | carry[59*(7*s+j) +: 59];
+                    high_count_operand = high_count_operand | count[8*(7*s+j) +: 8];
+                    high_pending_operand = high_pending_operand | pending[10*(7*s+j) +: 10];
                 end
             end
         end
     end
 
-    // PARK ADDERS
-    esu_segment_resolve u_resolve_low (
-        .sum       (low_sum),
-        .carry     (low_carry),
-        .count     (low_count),
-        .pending   (low_pending),
-        .carry_in  (10'd0),
-        .digit     (low_digit),
-        .count_out (low_count_out)
+    esu_csa #(.WIDTH(58)) u_merge_low (
+        .a        ({2'b00, low_sum_operand[55:0]}),
+        .b        ({2'b00, low_carry_operand[55:0]}),
+        .c        ({{48{low_pending_operand[9]}}, low_pending_operand}),
+        .carry_in (1'b0),
+        .sum      (low_partial_sum_next),
+        .carry    (low_partial_carry_next)
     );
 
-    esu_segment_resolve u_resolve_high (
-        .sum       (high_sum),
-        .carry     (high_carry),
-        .count     (high_count),
-        .pending   (high_pending),
-        .carry_in  (10'd0),
-        .digit     (high_digit),
-        .count_out (high_count_out)
+    esu_csa #(.WIDTH(58)) u_merge_high (
+        .a        ({2'b00, high_sum_operand[55:0]}),
+        .b        ({2'b00, high_carry_operand[55:0]}),
+        .c        ({{48{high_pending_operand[9]}}, high_pending_operand}),
+        .carry_in (1'b0),
+        .sum      (high_partial_sum_next),
+        .carry    (high_partial_carry_next)
     );
 
     // SRAM REGISTERS
-    // Address 4c+3 of SRAM 1 is never used, so step 3 leaves that macro idle.
+    // The write word is held in carry-save form and resolved in the SRAM
+    // access cycle, because the read, compress and wide add do not fit in one
+    // cycle. Address 4c+3 of SRAM 1 is never used, so step 3 leaves that macro idle.
     always_ff @(posedge clk) begin
         if (reset) begin
             sram0_enable <= 1'b0;
@@ -146,11 +160,43 @@ module esu_park_unit #(
     always_ff @(posedge clk) begin
         sram0_write <= step_write;
         sram0_address <= {step_context, step_index};
-        sram0_write_data <= {low_count_out[7:0], low_digit};
         sram1_write <= step_write;
         sram1_address <= {step_context, step_index};
-        sram1_write_data <= {high_count_out[7:0], high_digit};
+        low_partial_sum <= low_partial_sum_next;
+        low_partial_carry <= low_partial_carry_next;
+        low_count <= low_count_operand;
+        low_sum_top <= low_sum_operand[58:56];
+        low_carry_top <= low_carry_operand[58:56];
+        high_partial_sum <= high_partial_sum_next;
+        high_partial_carry <= high_partial_carry_next;
+        high_count <= high_count_operand;
+        high_sum_top <= high_sum_operand[58:56];
+        high_carry_top <= high_carry_operand[58:56];
     end
+
+    // PARK ADDERS
+    esu_segment_resolve u_resolve_low (
+        .partial_sum   (low_partial_sum),
+        .partial_carry (low_partial_carry),
+        .count         (low_count),
+        .sum_top       (low_sum_top),
+        .carry_top     (low_carry_top),
+        .digit         (low_digit),
+        .count_out     (low_count_out)
+    );
+
+    esu_segment_resolve u_resolve_high (
+        .partial_sum   (high_partial_sum),
+        .partial_carry (high_partial_carry),
+        .count         (high_count),
+        .sum_top       (high_sum_top),
+        .carry_top     (high_carry_top),
+        .digit         (high_digit),
+        .count_out     (high_count_out)
+    );
+
+    assign sram0_write_data = {low_count_out[7:0], low_digit};
+    assign sram1_write_data = {high_count_out[7:0], high_digit};
 
     // RESTORE READS
     always_ff @(posedge clk) begin

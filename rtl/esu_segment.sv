@@ -5,8 +5,8 @@ module esu_segment (
     input  logic        scan_en,
     input  logic        deposit,         // the set of this segment deposits
     input  logic        hit,             // a chunk targets this local index
-    input  logic [55:0] sum_next,
-    input  logic [55:0] carry_next,
+    input  logic [58:0] sum_next,
+    input  logic [58:0] carry_next,
     input  logic [7:0]  count_next,
     input  logic        clear,           // read by a pass or a park step
     input  logic        restore,
@@ -14,8 +14,8 @@ module esu_segment (
     input  logic        land,
     input  logic [9:0]  land_sum,        // pending value of the landing target plus the drain
     input  logic [7:0]  land_value,
-    output logic [55:0] sum,
-    output logic [55:0] carry,
+    output logic [58:0] sum,           // bits 58:56 are overflow not yet in count
+    output logic [58:0] carry,
     output logic [7:0]  count,
     output logic [9:0]  pending,
     output logic        over_threshold   // |count| >= 32
@@ -47,7 +47,7 @@ module esu_segment (
             carry <= carry_next;
             count <= count_next;
         end else if (restore) begin
-            sum <= restore_word[55:0];
+            sum <= {3'b000, restore_word[55:0]};
             carry <= '0;
             count <= restore_word[63:56];
         end else begin

@@ -3,22 +3,22 @@ module esu_segment_deposit #(
     parameter int ACTIVE_SETS = 2
 ) (
     input  logic [ACTIVE_SETS-1:0]    set_select,     // one-hot depositing set, zero if none
-    input  logic [ACTIVE_SETS*56-1:0] sum,
-    input  logic [ACTIVE_SETS*56-1:0] carry,
+    input  logic [ACTIVE_SETS*59-1:0] sum,
+    input  logic [ACTIVE_SETS*59-1:0] carry,
     input  logic [ACTIVE_SETS*8-1:0]  count,
     input  logic [ACTIVE_SETS*10-1:0] pending,
     input  logic [223:0]              chunk,          // already complemented for negative chunks
     input  logic [3:0]                chunk_select,   // port p targets this segment
     input  logic [3:0]                chunk_negative,
     input  logic                      drain,
-    output logic [55:0]               sum_next,
-    output logic [55:0]               carry_next,
+    output logic [58:0]               sum_next,
+    output logic [58:0]               carry_next,
     output logic [7:0]                count_next,
     output logic [7:0]                count_current
 );
 
-    logic [55:0] sum_operand;
-    logic [55:0] carry_operand;
+    logic [58:0] sum_operand;
+    logic [58:0] carry_operand;
     logic [9:0]  pending_operand;
     logic [3:0]  negative;
     logic [2:0]  negative_count;
@@ -35,8 +35,8 @@ module esu_segment_deposit #(
     logic [58:0] sum5;
     logic [58:0] carry5;
 
-    logic [7:0] count_base;
-    logic [3:0] overflow;
+    logic [4:0] adjust;
+    logic [7:0] count_kept;
 
     // SET SELECT
     always_comb begin
@@ -46,8 +46,8 @@ module esu_segment_deposit #(
         pending_operand = '0;
         for (int s = 0; s < ACTIVE_SETS; s++) begin
             if (set_select[s]) begin
-                sum_operand = sum_operand | sum[56*s +: 56];
-                carry_operand = carry_operand | carry[56*s +: 56];
+                sum_operand = sum_operand | sum[59*s +: 59];
+                carry_operand = carry_operand | carry[59*s +: 59];
                 count_current = count_current | count[8*s +: 8];
                 pending_operand = pending_operand | pending[10*s +: 10];
             end
@@ -55,8 +55,9 @@ module esu_segment_deposit #(
     end
 
     // OPERANDS
-    assign operand[0] = {3'b000, sum_operand};
-    assign operand[1] = {3'b000, carry_operand};
+    // The top bits of S and C are folded into K below, one deposit late.
+    assign operand[0] = {3'b000, sum_operand[55:0]};
+    assign operand[1] = {3'b000, carry_operand[55:0]};
     assign operand[2] = {3'b000, {46{pending_operand[9]}}, pending_operand};
 
     for (genvar p = 0; p < 4; p++) begin : g_port
@@ -112,11 +113,14 @@ module esu_segment_deposit #(
         .carry    (carry5)
     );
 
-    assign sum_next = sum5[55:0];
-    assign carry_next = carry5[55:0];
+    assign sum_next = sum5;
+    assign carry_next = carry5;
 
     // CARRY COUNT
-    // A complemented chunk and a sign-extended negative pending value each add 2^56 too much.
+    // K takes the overflow that the previous deposit left in the top bits of
+    // S and C, so its adder starts from registers and runs beside the tree.
+    // A complemented chunk and a sign-extended negative pending value each
+    // add 2^56 too much and take one off.
     always_comb begin
         negative_count = 3'd0;
         for (int p = 0; p < 4; p++) begin
@@ -125,8 +129,8 @@ module esu_segment_deposit #(
         negative_count = negative_count + {2'b00, pending_operand[9]};
     end
 
-    assign count_base = drain ? 8'd0 : count_current;
-    assign overflow = {1'b0, sum5[58:56]} + {1'b0, carry5[58:56]};
-    assign count_next = count_base - {5'b00000, negative_count} + {4'b0000, overflow};
+    assign adjust = {2'b00, sum_operand[58:56]} + {2'b00, carry_operand[58:56]} - {2'b00, negative_count};
+    assign count_kept = count_current + {{3{adjust[4]}}, adjust};
+    assign count_next = drain ? {{3{adjust[4]}}, adjust} : count_kept;
 
 endmodule
