@@ -17,7 +17,7 @@ TAP_DISTANCE = 25.0
 
 # BANK
 UTILIZATION = 0.53
-BANK_CELL_AREA = 3756.0         # um2 of standard cells in the trial synthesis (29,831 cells)
+BANK_CELL_AREA = 3628.0         # um2 of standard cells in the synthesis the outline is drawn from
 BANK_CELL_GROWTH = 1.05         # SDFH in place of 2,700 DFFHQN adds 0.073 um2 each
 BANK_ASPECT = 1.35              # width over height
 BANK_MARGIN = 1.08              # die edge to core edge
@@ -27,10 +27,21 @@ RING_PIN_SPAN = 12.0            # ring pins sit within this distance of the nort
 # TOP
 BANK_CHANNEL = 6.0              # between bank columns, ring wires only
 EAST_MARGIN = 3.0               # the ring turns north past the last column
-SPINE_HEIGHT = 32.0             # lane broadcast, digit bus, scan and control
 TOP_MARGIN = 1.08
 WEST_COLUMN_MIN = 40.0
 SOUTH_PIN_SPAN = 40.0           # south pins sit within this distance of the southwest corner
+
+# SPINE
+# Every horizontal top wire east of the west column runs in the spine, on M4 and M6, because M7 is
+# upright and M2 stays with the cells. The busiest cut of the trial placement, in the middle of a
+# bank column, crossed 1,290 nets: the lane broadcast and its commands, the digits and self-test
+# results on their way west, the scan chains, and the chunks for the north bank, whose port pins
+# the 180-degree turn puts at the other end of the column from the south bank's.
+SPINE_NETS = 1290
+M4_TRACKS = 1 / 0.048           # per um
+M6_TRACKS = (1 - 0.75 / 5.4) / 0.064   # less a VDD and VSS strap pair every 5.4 um
+SPINE_USE = 0.70
+SPINE_HEIGHT = SPINE_NETS / (SPINE_USE * (M4_TRACKS + M6_TRACKS))
 
 # Columns from west to east hold banks (0, 5), (1, 4) and (2, 3), so the ring runs east along the
 # south row, north at the east end, west along the north row and south at the west end.

@@ -31,12 +31,20 @@ $(addprefix bank-,$(FLOW_STAGES)): bank-%: $(BANK_BUILD)/floorplan/area.mk
 # takes the slow clock-to-output. The top and sign-off read the copies in build/views.
 VIEWS = $(CURDIR)/build/views
 
-bank-views: $(BANK_BUILD)/floorplan/area.mk
+define write_bank_views
 	$(BANK_FLOW) do-generate_abstract CORNERS=slow
 	$(BANK_FLOW) do-generate_abstract CORNERS=fast
 	$(BANK_FLOW) do-generate_abstract CORNERS=typical
 	mkdir -p $(VIEWS)
 	cp $(addprefix $(BANK_RESULTS)/esu_bank,.lef _slow.lib _fast.lib _typical.lib) $(VIEWS)
+endef
+
+bank-views: $(BANK_BUILD)/floorplan/area.mk
+	$(write_bank_views)
+
+# A missing view is written from the placed bank, so that the top can start from a clean build
+$(VIEWS)/esu_bank.lef: | $(BANK_BUILD)/floorplan/area.mk
+	$(write_bank_views)
 
 # TOP
 $(TOP_BUILD)/floorplan/area.mk: flow/floorplan.py $(VIEWS)/esu_bank.lef
@@ -44,3 +52,19 @@ $(TOP_BUILD)/floorplan/area.mk: flow/floorplan.py $(VIEWS)/esu_bank.lef
 
 $(addprefix top-,$(FLOW_STAGES)): top-%: $(TOP_BUILD)/floorplan/area.mk
 	$(TOP_FLOW) $*
+
+# PICTURES
+# Placed levels as density maps, and the top's global route of the placed cells as a congestion map
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CURDIR)/flow/scripts/picture.tcl
+
+.PHONY: bank-picture top-picture
+
+bank-picture:
+	mkdir -p runs
+	ODB=$(BANK_RESULTS)/3_place.odb PNG=runs/esu_bank_placed.png WIDTH=800 ROUTE=0 $(PICTURE)
+
+top-picture:
+	mkdir -p runs
+	ODB=$(TOP_RESULTS)/3_place.odb PNG=runs/elorn_esu_placed.png WIDTH=1000 ROUTE=1 MAX_LAYER=M7 \
+	    CONGESTION_RPT=$(TOP_BUILD)/reports/asap7/elorn_esu/base/congestion_placed.rpt \
+	    CONGESTION_PNG=runs/elorn_esu_congestion.png CONGESTION_WIDTH=600 $(PICTURE)

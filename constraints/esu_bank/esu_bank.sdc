@@ -79,8 +79,9 @@ set_output_delay {*}$bank_clock -max 400 $spine_outputs
 set_output_delay {*}$bank_clock -min 0 $spine_outputs
 
 # RING
-# Only wire joins two banks, at most 50 um across the spine (30 ps). The sender keeps 433 ps from its
-# clock to the pin and the receiver 443 ps from the pin to its register, which with the wire fills 913 ps.
+# Only wire joins two banks, at most 80 um across the spine (under 30 ps on M7). The sender keeps
+# 433 ps from its clock to the pin and the receiver 443 ps from the pin to its register, which with
+# the wire fills 913 ps.
 set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$bank_clock -max 470 $ring_inputs

@@ -8,7 +8,8 @@ export PLATFORM = asap7
 
 # LIBRARIES
 # The banks enter as the abstract of the hardened partition, with one timing view for each corner
-export ASAP7_USE_VT = LVT RVT SLVT
+# The specification caps SLVT at each level, and the top meets the clock without it
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/esu_bank.lef

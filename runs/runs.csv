@@ -1,0 +1,10 @@
+level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,commit
+esu_bank,place,-0.083,-1.388,,0,,3740,5e79442 (rtl/ not committed)
+elorn_esu,place,0.068,0.000,,1893,,7362,5e79442 (rtl/ not committed)
+esu_bank,place,-0.083,-1.388,-0.055,0,,3740,1acc163
+elorn_esu,place,0.034,0.000,,0,,7409,6043257
+esu_bank,place,-0.119,-11.282,-0.055,0,,3615,5dc189e (rtl/ modified)
+esu_bank,place,-0.119,-10.971,-0.055,0,,3598,5dc189e (rtl/ modified)
+elorn_esu,place,0.012,0.000,-0.003,0,,7389,5dc189e (rtl/ modified)
+esu_bank,place,-0.136,-13.996,-0.055,0,,3722,5146697 (rtl/ modified)
+elorn_esu,place,0.049,0.000,-0.003,0,,7388,5146697 (rtl/ modified)
