@@ -77,6 +77,8 @@ module esu_bank #(
     logic [27:0]            chunk_select_next;
     logic [27:0]            chunk_select;    // bit 7p+j: port p targets local segment j
     logic [3:0]             chunk_negative;
+    logic [6:0][2:0]        negative_chunks_next;
+    logic [6:0][2:0]        negative_chunks;
     logic [223:0]           chunk;
     logic [6:0]             hit;
 
@@ -147,8 +149,8 @@ module esu_bank #(
     end
 
     // DEPOSIT PORT REGISTERS
-    // The port index is decoded and negative chunks are complemented here,
-    // ahead of the compressor, to keep the deposit cycle short.
+    // The port index is decoded, negative chunks are counted per segment and
+    // complemented here, ahead of the compressor, to keep the deposit cycle short.
     always_comb begin
         for (int s = 0; s < ACTIVE_SETS; s++) begin
             deposit_next[s] = dep_valid && dep_set == SET_BITS'(s);
@@ -158,6 +160,12 @@ module esu_bank #(
                 chunk_select_next[7*p+j] = port_valid[p] && port_index[3*p +: 3] == 3'(j);
             end
         end
+        for (int j = 0; j < 7; j++) begin
+            negative_chunks_next[j] = '0;
+            for (int p = 0; p < 4; p++) begin
+                negative_chunks_next[j] = negative_chunks_next[j] + {2'b00, chunk_select_next[7*p+j] & port_neg[p]};
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -165,10 +173,12 @@ module esu_bank #(
             deposit <= '0;
             chunk_select <= '0;
             chunk_negative <= '0;
+            negative_chunks <= '0;
         end else begin
             deposit <= deposit_next;
             chunk_select <= chunk_select_next;
             chunk_negative <= port_valid & port_neg;
+            negative_chunks <= negative_chunks_next;
         end
     end
 
@@ -262,19 +272,20 @@ module esu_bank #(
         esu_segment_deposit #(
             .ACTIVE_SETS (ACTIVE_SETS)
         ) u_deposit (
-            .set_select     (deposit),
-            .sum            (set_sum),
-            .carry          (set_carry),
-            .count          (set_count),
-            .pending        (set_pending),
-            .chunk          (chunk),
-            .chunk_select   ({chunk_select[21+j], chunk_select[14+j], chunk_select[7+j], chunk_select[j]}),
-            .chunk_negative (chunk_negative),
-            .drain          (drain[j]),
-            .sum_next       (deposit_sum[j]),
-            .carry_next     (deposit_carry[j]),
-            .count_next     (deposit_count[j]),
-            .count_current  (current_count[j])
+            .set_select      (deposit),
+            .sum             (set_sum),
+            .carry           (set_carry),
+            .count           (set_count),
+            .pending         (set_pending),
+            .chunk           (chunk),
+            .chunk_select    ({chunk_select[21+j], chunk_select[14+j], chunk_select[7+j], chunk_select[j]}),
+            .chunk_negative  (chunk_negative),
+            .negative_chunks (negative_chunks[j]),
+            .drain           (drain[j]),
+            .sum_next        (deposit_sum[j]),
+            .carry_next      (deposit_carry[j]),
+            .count_next      (deposit_count[j]),
+            .count_current   (current_count[j])
         );
     end
 

@@ -14,13 +14,14 @@ module esu_segment (
     input  logic        land,
     input  logic [9:0]  land_sum,        // pending value of the landing target plus the drain
     input  logic [7:0]  land_value,
-    output logic [58:0] sum,           // bits 58:56 are overflow not yet in count
+    output logic [58:0] sum,             // bits 58:56 hold overflow not yet in count
     output logic [58:0] carry,
     output logic [7:0]  count,
     output logic [9:0]  pending,
     output logic        over_threshold   // |count| >= 32
 );
 
+    logic wipe;
     logic enable;
     logic gated_clk;
     logic keep;
@@ -28,10 +29,8 @@ module esu_segment (
     assign over_threshold = (count[7:5] != 3'b000 && count[7:5] != 3'b111) || count == 8'he0;
 
     // CLOCK GATE
-    // Reset opens the gate and the command valids are reset, so the data
-    // inputs below are zero from the second reset cycle on. This saves a
-    // reset term on every bit of the segment.
-    assign enable = reset | clear | restore | (deposit & (hit | (pending != 10'd0) | over_threshold));
+    assign wipe = reset | clear;
+    assign enable = wipe | restore | (deposit & (hit | (pending != 10'd0) | over_threshold));
 
     esu_clock_gate u_clock_gate (
         .clk         (clk),
@@ -41,19 +40,21 @@ module esu_segment (
     );
 
     // CARRY-SAVE STATE
+    // The compressor output is loaded unless the segment is wiped or restored,
+    // so the shared deposit select does not reach these data inputs.
     always_ff @(posedge gated_clk) begin
-        if (deposit) begin
-            sum <= sum_next;
-            carry <= carry_next;
-            count <= count_next;
+        if (wipe) begin
+            sum <= '0;
+            carry <= '0;
+            count <= '0;
         end else if (restore) begin
             sum <= {3'b000, restore_word[55:0]};
             carry <= '0;
             count <= restore_word[63:56];
         end else begin
-            sum <= '0;
-            carry <= '0;
-            count <= '0;
+            sum <= sum_next;
+            carry <= carry_next;
+            count <= count_next;
         end
     end
 

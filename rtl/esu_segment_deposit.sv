@@ -10,6 +10,7 @@ module esu_segment_deposit #(
     input  logic [223:0]              chunk,          // already complemented for negative chunks
     input  logic [3:0]                chunk_select,   // port p targets this segment
     input  logic [3:0]                chunk_negative,
+    input  logic [2:0]                negative_chunks, // negative chunks aimed at this segment
     input  logic                      drain,
     output logic [58:0]               sum_next,
     output logic [58:0]               carry_next,
@@ -121,13 +122,7 @@ module esu_segment_deposit #(
     // S and C, so its adder starts from registers and runs beside the tree.
     // A complemented chunk and a sign-extended negative pending value each
     // add 2^56 too much and take one off.
-    always_comb begin
-        negative_count = 3'd0;
-        for (int p = 0; p < 4; p++) begin
-            negative_count = negative_count + {2'b00, negative[p]};
-        end
-        negative_count = negative_count + {2'b00, pending_operand[9]};
-    end
+    assign negative_count = negative_chunks + {2'b00, pending_operand[9]};
 
     assign adjust = {2'b00, sum_operand[58:56]} + {2'b00, carry_operand[58:56]} - {2'b00, negative_count};
     assign count_kept = count_current + {{3{adjust[4]}}, adjust};

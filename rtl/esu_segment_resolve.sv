@@ -9,32 +9,46 @@ module esu_segment_resolve (
     output logic [9:0]  count_out
 );
 
-    logic [57:0] total;
+    logic [56:0] low;
+    logic [1:0]  top_without_carry;
+    logic [1:0]  top_with_carry;
     logic [9:0]  count_base;
     logic [9:0]  count_minus_one;
     logic [9:0]  count_plus_one;
     logic [9:0]  count_plus_two;
+    logic [9:0]  count_without_carry;
+    logic [9:0]  count_with_carry;
 
     // SEGMENT ADD
-    // The total lies in [-2^10, 2^57 + 2^10), so bits 57:56 give its floor
-    // quotient by 2^56 exactly: 0, 1, 2, or -1 for the pattern 11.
-    assign total = partial_sum + partial_carry;
-    assign digit = total[55:0];
+    // The total lies in [-2^10, 2^57 + 2^10), so its bits 57:56 give the floor
+    // quotient by 2^56 exactly: 0, 1, 2, or -1 for the pattern 11. Only the
+    // carry out of bit 55 arrives late, so both outcomes are prepared.
+    assign low = {1'b0, partial_sum[55:0]} + {1'b0, partial_carry[55:0]};
+    assign digit = low[55:0];
+    assign top_without_carry = partial_sum[57:56] + partial_carry[57:56];
+    assign top_with_carry = top_without_carry + 2'd1;
 
     // OUTGOING COUNT
-    // The candidates are formed beside the wide add and picked by its top bits.
     assign count_base = {{2{count[7]}}, count} + {7'd0, sum_top} + {7'd0, carry_top};
     assign count_minus_one = count_base - 10'd1;
     assign count_plus_one = count_base + 10'd1;
     assign count_plus_two = count_base + 10'd2;
 
     always_comb begin
-        case (total[57:56])
-            2'b00:   count_out = count_base;
-            2'b01:   count_out = count_plus_one;
-            2'b10:   count_out = count_plus_two;
-            default: count_out = count_minus_one;
+        case (top_without_carry)
+            2'b00:   count_without_carry = count_base;
+            2'b01:   count_without_carry = count_plus_one;
+            2'b10:   count_without_carry = count_plus_two;
+            default: count_without_carry = count_minus_one;
+        endcase
+        case (top_with_carry)
+            2'b00:   count_with_carry = count_base;
+            2'b01:   count_with_carry = count_plus_one;
+            2'b10:   count_with_carry = count_plus_two;
+            default: count_with_carry = count_minus_one;
         endcase
     end
+
+    assign count_out = low[56] ? count_with_carry : count_without_carry;
 
 endmodule
