@@ -1,0 +1,126 @@
+# elorn-esu
+
+elorn-esu is the exact FP64 vector-sum unit of a vector core. Every element is
+aligned into a 2,352-bit fixed-point accumulator and added without loss, and
+the sum is rounded once, in one of four modes, when its vector ends. It keeps
+64 contexts, eight lanes a cycle, and is built in ASAP7 with
+OpenROAD-flow-scripts at 943 ps (1.06 GHz at SS) as the top `elorn_esu` with
+six copies of the hardened partition `esu_bank`, each holding two 256x64 SRAMs.
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst) and the plan review is in
+[doc/design_review.rst](doc/design_review.rst).
+
+![top level after global placement](runs/elorn_esu_placed.png)
+
+The design is **not signed off**. It is at the trial-netlist stage: RTL, bench
+and constraints are complete at full size, and both levels are placed. Clock
+trees, routing, scan stitching and the full sign-off runs come next.
+
+## Targets and results
+
+Figures come from the bench and sign-off runs at commit 78db321 (function) and from
+the trial placement runs B4 (bank) and A3 (top) of [runs/trial_placement.rst](runs/trial_placement.rst),
+made on commit 5146697 with the bank RTL edits that followed it. Timing is at SS with placement
+parasitics and ideal clocks, so it is a placement estimate, not sign-off.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| spread data, elements per 100 cycles | at least 800 | 800 | bench `test=workload` |
+| one segment, elements per 100 cycles | at least 400 | 400 | bench `test=workload` |
+| latency after the last deposit, `res_ready` high | at most 96 cycles | 93 (93 to 95 over all results) | bench `test=workload`, `test=backtoback` |
+| two contexts alternating, spread / one segment | no cost for a set change | 800 / 400 | bench `test=contexts` |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
+| coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | `signoff --only coverage`, top |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants`, top |
+| cells, bank (`ACTIVE_SETS` = 2) | planned 22,000, at most 66,000 | 27,709 | `signoff --only size` |
+| cells, top | planned 20,000 (locked 40,000), at most 60,000 | 61,279 with buffers, size check passes | `signoff --only size` |
+| setup at SS, func, bank | 0 ps | WNS -136 ps, TNS -14.0 ns (all in `u_pass_stage`) | B4 |
+| setup at SS, func, top | 0 ps | WNS +49 ps, TNS 0 | A3 |
+| setup at SS, shift and capture | 0 ps | +8.92 ns bank, +0.56 ns top | B4, A3 |
+| hold at FF | 0 ps | -55 ps bank, -3 ps top, before any repair | B4, A3 |
+| SLVT share | at most 28% | 20.6% bank, 0% top, about 15% flat | B4, A3 |
+| partition utilization | 53% | 51.8% (no scan flops yet) | B4 |
+| top channels | at most 12 um | 6.01 um | A3 |
+| global route overflow | 0 | 0 bank (to M6), 0 top (to M7) | B4, A3 |
+| bank die / top die | 2:1 top outline | 118.10 x 88.02 um / 464.40 x 232.20 um, spine 54 um | B4, A3 |
+| clock insertion / skew | 600 ps / 100 ps | not built yet | |
+| IR drop at 1.25 x workload | 3% | not run yet | |
+| scan chains within 2%, hops 30 um | | not stitched yet | |
+
+## Status
+
+Closed at this commit:
+
+- specification, interface and review table ([doc/](doc/)), with rows R1 to R13 of the plan review,
+  the two cases of the second review (parking before drains land, and a TMS reset that could start
+  BIST) and the change to arbitration by beats;
+- the reference model and the self-checking bench; every run passes at both levels, with the
+  throughput and latency goals met;
+- RTL of both levels at full size, with `ACTIVE_SETS` = 2, the setting nearest 22,000 cells a bank
+  (two sets already give 27,709);
+- constraints for the four modes at both levels; `signoff --early` passes at both levels;
+- floorplan generator, power grids and placement of both levels with no global-route overflow.
+
+Open, with the reason:
+
+- bank setup at SS misses by 136 ps after placement, all in the final-pass stage, against the
+  aim of -47 ps or better;
+- the top has 61,279 cells in synthesis against the plan's 20,000 (the size check allows up to
+  60,000 logic cells and passes); the aligners (about 26,000 cells) and the beat queue (about
+  11,000) are the largest units;
+- scan swap and stitching, clock trees, routing, GDS, views from the routed bank and the full
+  `signoff run` at either level have not been done, so nothing is signed off;
+- the bench measures latency as a bound from the port timing (the deposit is not visible at the
+  ports), which can read one or two cycles high, never low;
+- two mutant survivors remain (a reset of the digit bus valid and a clock-gate enable stuck on),
+  which change no result; the segment resolve's carry of two (S + C + P at least 2^57) was not
+  reached by any input sequence found and stays uncovered.
+
+Rows in [signoff/pending](signoff/pending) list what the checks run in CI do not yet meet.
+
+## Running it
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
+both levels, takes the bank through global placement, runs `signoff run
+--early` on the placed bank and on the synthesized top, and holds the placed
+bank to its floorplan and scan targets with `scripts/check_floorplan.py`. On
+15 cores it takes about TIME_CI minutes.
+
+Other targets: `make vectors` regenerates `tb/vectors` from
+`model/gen_vectors.py`; `make -f flow/flow.mk bank-synth bank-floorplan
+bank-place bank-views top-synth top-floorplan top-place` runs the flow stage by
+stage into `build/flow/`. `build/` may be a link to a cache folder; everything
+in it is rebuilt from committed files.
+
+The floorplan check is seen to fail on a bad input with
+
+    openroad -python -exit scripts/check_floorplan.py esu_bank \
+        build/flow/esu_bank/results/asap7/esu_bank/base/3_place.odb \
+        --floorplan tests/cases/floorplan_ring_in_east.py
+
+## Tools
+
+The project needs the machine's `signoff` command (version 1.6d), which is the
+project's sign-off, together with OpenROAD-flow-scripts and the ASAP7 platform
+in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout and Python 3 with its standard library. Nothing else is
+installed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench, the SRAM model with an injectable fault, generated vectors |
+| model/ | reference model and vector generator |
+| constraints/ | SDC per level and mode (func, mbist, shift, capture) |
+| flow/ | ORFS settings, floorplan generator, power grids, Tcl hooks |
+| scripts/ | the floorplan and scan target check |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| runs/ | run table, run records and pictures |
+| doc/ | specification, interface, design review |
+| tests/cases/ | inputs written by the project for its own checks |
