@@ -8,7 +8,7 @@ include flow/flow.mk
 BANK_PLACED = $(BANK_RESULTS)/3_place.odb
 TOP_SYNTH = $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: ci check-function check-mutants check-early check-floorplan vectors signoff
+.PHONY: ci check-function check-mutants check-early check-floorplan vectors
 
 # FUNCTION
 

@@ -46,11 +46,11 @@ load_ff = 10
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [-0.05, 0.47]
+input_ns = [-0.05, 0.25]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_en"

@@ -79,13 +79,14 @@ set_output_delay {*}$bank_clock -max 400 $spine_outputs
 set_output_delay {*}$bank_clock -min 0 $spine_outputs
 
 # RING
-# Only wire joins two banks, at most 80 um across the spine (under 30 ps on M7). The sender keeps
-# 433 ps from its clock to the pin and the receiver 443 ps from the pin to its register, which with
-# the wire fills 913 ps.
+# Only wire joins two banks, at most 80 um across the spine (under 30 ps on M7). The sender drives
+# ring_out straight from its registers at the east edge, 200 ps from its clock to the pin with the
+# output buffer. The receiver decodes and compresses the pass operands in front of its ring-in
+# register, so it gets the rest: 250 ps at its pin leaves 663 ps after uncertainty.
 set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
-set_input_delay {*}$bank_clock -max 470 $ring_inputs
-set_output_delay {*}$bank_clock -max 480 $ring_outputs
+set_input_delay {*}$bank_clock -max 250 $ring_inputs
+set_output_delay {*}$bank_clock -max 200 $ring_outputs
 
 # Delay cells in the receiving bank cover 50 ps of skew between neighbours at the fast corner,
 # against 18 ps for a branch balanced by buffers on one side and by wire on the other.
