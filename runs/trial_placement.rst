@@ -256,11 +256,54 @@ Open points
 - The congestion map of A3 reads 80 to 95% in the middle of the spine before the clock tree, hold
   repair and scan stitching. The map counts the supply grid too, so the empty west column reads
   about 60%. Detailed routing has not been tried.
-- The bank misses setup by 136 ps in ``u_pass_stage``, from the ring inputs.
+- The bank misses setup by 13 ps in ``u_pass_stage`` after run B6 (below).
 - No scan flop is swapped in or stitched, so the floorplan check fails the top's scan item and
   holds the bank's open. The bank's outline still comes from B2's synthesis (3,628 um2), and B4
   places at 51.8%.
-- Hold was read at FF before any repair: -55 ps in the bank, where the port margins come from
+- Hold was read at FF before any repair: -55 ps in the bank (-44 ps in B6), where the port margins come from
   delay cells after the tree, and -3 ps at the top (B4 and A3).
 - The wrap of the ring now crosses up to 80 um of spine. The bank's ring budget keeps its 30 ps
   for that wire.
+
+Ring budget (run B6)
+--------------------
+
+B4's failing paths all started at a ring input. The bank's RTL merges the pass operands (decode of
+set and index, the 14:1 select and the 4:2 compression with the carry-in) in front of its ring-in
+register, while the first budget split the 913 ps of a hop evenly: 480 ps for the sender's
+output and 470 ps of input delay at the receiver. The sender drives ``ring_out`` straight from a
+register at its east edge and needs far less, so we gave it 200 ps and the receiver 250 ps of
+input delay (commit cf7f595). B6 is that commit, with the final bank RTL of commit a7b2940::
+
+   RESULT func SS wns -0.0134 tns -0.216 hold -0.0438
+   u_pass_stage/partial_sum[20]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  897.24  910.60  -13.36 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells placed
+     - cell area (um2)
+     - utilization
+     - WNS func (ps)
+     - TNS func (ns)
+     - worst hold at FF, before repair (ps)
+     - SLVT
+   * - B4
+     - 28,727
+     - 3,722
+     - 51.8%
+     - -136
+     - -14.0
+     - -55
+     - 20.6%
+   * - B6
+     - 28,539
+     - 3,705
+     - 51.7%
+     - -13
+     - -0.22
+     - -44 (at SS, before repair)
+     - 20.7%
+
+B6 was not globally routed and the top was not placed again with its views; A3 used B4's.
