@@ -201,9 +201,10 @@ unchanged, until the transfer.
   waiting or in progress, and a third last beat then waits inside the unit and
   stops the operand port. No result is lost or changed.
 - With ``res_ready`` high, a result leaves at most 96 cycles after its vector's
-  last deposit executes in the banks (planned 94, or 95 when its pass takes the
-  odd offset). From the acceptance of an unstalled last beat this is about 102
-  to 104 cycles. The README gives the measured figures.
+  last deposit executes in the banks: 93 cycles, or 94 when its pass takes the
+  odd offset. The last deposit of a beat that is not held executes 8 cycles
+  after the beat's acceptance (9 when the beat takes two deposit cycles), so
+  such a result leaves 101 to 103 cycles after its last beat is accepted.
 
 
 Results and flags
@@ -469,7 +470,7 @@ cycles (*elorn-esu specification*, section Resets). ``rst_n`` passes two
 registers before it reaches the logic, so the clk-side ports keep working for
 up to two cycles after it falls. The logic is then in reset and no clk-side
 port accepts a transfer until four cycles after the internal reset ends, about
-six cycles after ``rst_n`` rises (planned).
+six cycles after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1

@@ -121,19 +121,22 @@ than two cycles. A lane in segment k targets bank ``k mod 6`` with its low chunk
 columns are banks 0 and 5, banks 1 and 4, and banks 2 and 3.
 
 In a deposit cycle each segment j of the depositing set adds S, C, the chunks
-of the ports whose index is j, its pending drain P and an increment equal to
-the number of negative operands. The adder is a hand-written carry-save tree
-with 59-bit sum and carry outputs. Their low 56 bits become the new S and C,
-and their top three bits, less the number of negative operands, are added to
-the carry count K.
+of the ports whose index is j, its pending drain P (sign-extended) and one
+increment for each negative chunk, each in a free carry LSB. The adder is a
+hand-written carry-save tree with 59-bit sum and carry outputs, which become
+the new S and C. Their top three bits are not folded into K in the same cycle,
+to keep the K adder off the end of the tree. They are added into K, less the
+number of negative chunks and one more if P was negative, at the segment's next
+deposit, pass or park, so the value of the segment is unchanged.
 
 
 Carry counts and drains
 -----------------------
 
-A segment holds a sum vector S and a carry vector C of 56 bits, a signed carry
+A segment holds a sum vector S and a carry vector C of 59 bits, a signed carry
 count K of 8 bits and a signed pending drain P of 10 bits. P counts in units of
-the segment's LSB, and the segment's value is ``S + C + P + K * 2^56``.
+the segment's LSB, and the segment's value is ``S + C + P + K * 2^56``, where
+the bits of S and C above 55 are still to be folded into K.
 A segment is zero after reset, after its pass and after a park.
 
 Drains keep K in range during a long vector. In a deposit cycle of set s, a
@@ -240,7 +243,10 @@ executes in cycle ``m + 1 + 2k`` in bank ``k mod 6``:
 - The segment is cleared.
 
 Each hop leaves a register in one bank and enters a register in the next with
-only wire between, the wrap from bank 5 to bank 0 included. A segment therefore
+only wire between, the wrap from bank 5 to bank 0 included. The receiving bank
+decodes set and index, selects the segment and compresses S, C, P and the
+carry-in between its ring pins and its ring-in register, so the ring budget
+gives the sender 200 ps from its clock to its pin and the receiver the rest. A segment therefore
 costs two cycles and a pass 84. Bank 5 sends index j+1 across the wrap and
 sends nothing after segment 41, whose digit is on its pins in cycle m+84. The
 carry out of segment 41 is dropped, because the sum fits in 2,352 bits, and
@@ -668,6 +674,14 @@ in all (estimate). On M4 and M6 (48 and 64 nm pitch) a 32 um spine offers about
 1,160 tracks, about 810 at 70% use with M2 left to the cells. Sending aligned chunks for each bank port from the west
 column would need about 1,600 wires and a spine near 60 um. The spine is top
 logic and is sized from the trial's congestion map.
+
+The trial placement counted about 1,290 nets across the busiest cut of the
+spine, not 700. The estimate left out the column digits on their way west
+(114), the BIST results of four banks (192) and the north bank's chunks (224),
+whose pins lie at the other end of the column because the north row is
+rotated. At 70% use of M4 and M6 that needs a spine of 54 um, which with the
+2:1 outline gives a die of 464.40 x 232.20 um and a west column of 92.95 um.
+The bank's die is 118.10 x 88.02 um. The record of that run gives the figures.
 
 The following sizes are planned estimates, to be reset by trial synthesis:
 
