@@ -4,8 +4,8 @@ FLOW_CORES ?= 8
 PYTHON ?= python3
 
 # The platform overwrites a design's DONT_USE_CELLS, so the list goes on make's command line.
-# DFFHQx4 has no scan twin, which keeps every flop swappable for SDFH.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 and DFFLQx4 have Q and no scan twin, so leaving them out keeps every flop swappable.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 BANK_BUILD = $(FLOW_BUILD)/esu_bank
