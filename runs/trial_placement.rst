@@ -256,7 +256,7 @@ Open points
 - The congestion map of A3 reads 80 to 95% in the middle of the spine before the clock tree, hold
   repair and scan stitching. The map counts the supply grid too, so the empty west column reads
   about 60%. Detailed routing has not been tried.
-- The bank misses setup by 13 ps in ``u_pass_stage`` after run B6 (below).
+- The bank misses setup by 7.5 ps in ``u_pass_stage`` after run B7 (below).
 - No scan flop is swapped in or stitched, so the floorplan check fails the top's scan item and
   holds the bank's open. The bank's outline still comes from B2's synthesis (3,628 um2), and B4
   places at 51.8%.
@@ -307,3 +307,18 @@ input delay (commit cf7f595). B6 is that commit, with the final bank RTL of comm
      - 20.7%
 
 B6 was not globally routed and the top was not placed again with its views; A3 used B4's.
+
+Scan flops (run B7)
+-------------------
+
+B7 is B6 with every flop swapped for its SDFH twin at the floorplan by ``flow/scripts/scan_swap.tcl``
+(commit ebae428). The chains are not stitched yet, so each SI is tied to its own QN::
+
+   scan_swap: 3050 flops swapped to SDFH or SDFL, 0 plain flops left
+   RESULT func SS wns -0.0075 tns -0.013 hold -0.0372
+   u_pass_stage/partial_sum[52]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  884.95  892.48   -7.53 (VIOLATED)
+
+The scan flops take 243 um2 more and bring the bank to 54.1%, inside the floorplan check's
+53 +/- 2.5%, with 28,716 cells and 20.5% SLVT. Setup improved by a few ps because placement and
+repair differ from run to run, not because of the swap. ``signoff run --early`` passes on B7. The
+top has not been placed with scan flops yet.
