@@ -10,3 +10,4 @@ esu_bank,place,-0.136,-13.996,-0.055,0,,3722,5146697 (rtl/ modified)
 elorn_esu,place,0.049,0.000,-0.003,0,,7388,5146697 (rtl/ modified)
 esu_bank,place,-0.013,-0.216,-0.044,,,3705,cf7f595
 esu_bank,place,-0.0075,-0.013,-0.037,,,3948,ebae428
+elorn_esu,place,0.0305,0.000,,,,8045,205b06c

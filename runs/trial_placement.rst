@@ -321,4 +321,11 @@ B7 is B6 with every flop swapped for its SDFH twin at the floorplan by ``flow/sc
 The scan flops take 243 um2 more and bring the bank to 54.1%, inside the floorplan check's
 53 +/- 2.5%, with 28,716 cells and 20.5% SLVT. Setup improved by a few ps because placement and
 repair differ from run to run, not because of the swap. ``signoff run --early`` passes on B7. The
-top has not been placed with scan flops yet.
+top was then placed again as run A4 (commit 205b06c), with its own 8,543 flops swapped and B7's
+views, one corner to a session::
+
+   scan_swap: 8543 flops swapped to SDFH or SDFL, 0 plain flops left
+   RESULT func SS wns 0.0305 tns 0.000 hold 0.0185
+
+A4 has 59,804 cells and 8,045 um2 of cells, no SLVT, and passes the floorplan check but for the
+unstitched chains. It was not globally routed, so its overflow is not known; A3 had none.

@@ -19,8 +19,7 @@ trees, routing, scan stitching and the full sign-off runs come next.
 ## Targets and results
 
 Figures come from the bench and sign-off runs at commit a7b2940 (function; CI on commit 14cea93
-gave the same) and from the trial placement runs B7 (bank with scan flops, commit ebae428) and A3 (top, commit
-5146697 with bank edits that came after it) of [runs/trial_placement.rst](runs/trial_placement.rst). Timing is at SS with placement
+gave the same) and from the trial placement runs B7 (bank with scan flops, commit ebae428) and A4 (top with scan flops, commit 205b06c; A3 for the global route) of [runs/trial_placement.rst](runs/trial_placement.rst). Timing is at SS with placement
 parasitics and ideal clocks, so it is a placement estimate, not sign-off.
 
 | target | specification | measured | source |
@@ -35,8 +34,8 @@ parasitics and ideal clocks, so it is a placement estimate, not sign-off.
 | cells, bank (`ACTIVE_SETS` = 2) | planned 22,000, at most 66,000 | 27,709 | `signoff --only size` |
 | cells, top | planned 20,000 (locked 40,000), at most 60,000 | 61,279 with buffers, size check passes | `signoff --only size` |
 | setup at SS, func, bank | 0 ps | WNS -7.5 ps, TNS -0.013 ns (all in `u_pass_stage`) | B7 |
-| setup at SS, func, top | 0 ps | WNS +49 ps, TNS 0 | A3 |
-| setup at SS, shift | 0 ps | +9.05 ns bank, +0.56 ns top | B7, A3 |
+| setup at SS, func, top | 0 ps | WNS +30.5 ps, TNS 0, with 8,543 scan flops | A4 |
+| setup at SS, shift | 0 ps | +9.05 ns bank, +0.48 ns top | B7, A4 |
 | hold | 0 ps at FF | -55 ps bank at FF (B4), -37 ps at SS (B7), -3 ps top at FF, before any repair | B4, B7, A3 |
 | SLVT share | at most 28% | 20.5% bank, 0% top, about 15% flat | B7, A3 |
 | partition utilization | 53% | 54.1% with 3,050 scan flops | B7 |
@@ -65,7 +64,7 @@ Open, with the reason:
 
 - bank setup at SS misses by 7.5 ps after placement with scan flops (within the aim of -47 ps
   for this stage), all in the final-pass stage, which merges its operands in front of the
-  ring-in register; the top (+49 ps) was placed without scan flops and with older bank views;
+  ring-in register;
 - the top has 61,279 cells in synthesis against the plan's 20,000 (the size check allows up to
   60,000 logic cells and passes); the aligners (about 26,000 cells) and the beat queue (about
   11,000) are the largest units;
