@@ -50,6 +50,32 @@ Mutants
      - 18 of 20
      - digit bus valid reset; rounder ``aligned_valid``; a clock-gate enable stuck at 1
 
+On the final RTL (commit 205b06c, the CI run before the stop) the draw moved with the RTL text:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivors
+   * - ``elorn_esu``
+     - 27 of 30
+     - 17 of 20
+     - fail-bit and fail-address logic of the engines in banks 4 and 5 (the faulty cell sits in bank 0),
+       an engine restart, the resolve's carry count in a park, the digit bus valid reset, the
+       rounder's ``aligned_valid``
+   * - ``esu_bank``
+     - 26 of 30
+     - 20 of 20
+     - a bit of the pending drain merged by the pass (two mutants), the drain value, and the restore
+       index of set 1, segment 2
+
+The bank's draw passes with no mutant to spare. The restore-index and pending-drain survivors are
+gaps of the bench: it seldom restores a context into set 1 with different words in segments 2 and
+3 of bank 0, or passes a set with a pending drain in one given segment. They need directed cases
+next.
+
 The fail-bit mutant needed a failing memory. ``tb/fakeram_256x64_model.sv`` overwrites on write
 (the kit's model ORs the new word into the old one) and takes one stuck-at cell by plusarg, and
 ``test=bistfault`` checks that BIST_STATUS reports that macro's address and bit and a signature

@@ -30,7 +30,7 @@ parasitics and ideal clocks, so it is a placement estimate, not sign-off.
 | two contexts alternating, spread / one segment | no cost for a set change | 800 / 400 | bench `test=contexts` |
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | `signoff --only coverage`, top |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants`, top |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 27 / 17, bank 26 / 20 (final RTL) | `signoff --only mutants`, CI on 205b06c |
 | cells, bank (`ACTIVE_SETS` = 2) | planned 22,000, at most 66,000 | 27,709 | `signoff --only size` |
 | cells, top | planned 20,000 (locked 40,000), at most 60,000 | 61,279 with buffers, size check passes | `signoff --only size` |
 | setup at SS, func, bank | 0 ps | WNS -7.5 ps, TNS -0.013 ns (all in `u_pass_stage`) | B7 |
@@ -72,9 +72,11 @@ Open, with the reason:
   `signoff run` at either level have not been done, so nothing is signed off;
 - the bench measures latency as a bound from the port timing (the deposit is not visible at the
   ports), which can read one or two cycles high, never low;
-- two mutant survivors remain (a reset of the digit bus valid and a clock-gate enable stuck on),
-  which change no result; the segment resolve's carry of two (S + C + P at least 2^57) was not
-  reached by any input sequence found and stays uncovered.
+- the mutant checks pass, the bank's with no mutant to spare; the survivors include real bench
+  gaps (restores into set 1 with distinct words in neighbouring segments, a pass over a pending
+  drain in one given segment, BIST failures in banks other than bank 0), listed in
+  [runs/function_runs.rst](runs/function_runs.rst); the segment resolve's carry of two (S + C + P
+  at least 2^57) was not reached by any input sequence found and stays uncovered.
 
 Rows in [signoff/pending](signoff/pending) list what the checks run in CI do not yet meet.
 
@@ -88,7 +90,7 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through global placement, runs `signoff run
 --early` on the placed bank and on the synthesized top, and holds the placed
 bank to its floorplan and scan targets with `scripts/check_floorplan.py`. On
-15 cores it took 19 minutes (commit 14cea93).
+15 cores it took 19 minutes (commit 205b06c, on a clean clone with an empty HOME).
 
 Other targets: `make vectors` regenerates `tb/vectors` from
 `model/gen_vectors.py`; `make -f flow/flow.mk bank-synth bank-floorplan
