@@ -542,6 +542,48 @@ def tap_reset(rng):
     return stream
 
 
+def odd_drain_beat(segment):
+    """Each deposit cycle of this beat takes lanes 0, 2, 4, 6 or 1, 3, 5, 7: three maximal negative chunks
+    and one small positive one, so the low segment's count falls by exactly 3 a cycle."""
+    negative = maximal(1, segment)
+    small = model.make_element(0, segment, 0, 0)
+    return [negative] * 6 + [small] * 2
+
+
+def bank(rng):
+    stream = Stream(rng)
+
+    # drains of -33 pending at the pass
+    # Six beats bring the low segment's count to -33 in the twelfth and last deposit cycle. That drain has bit 5
+    # clear and, as a pending value, bit 3 set, and it waits in P for the pass. Sources 0 mod 6 drain out of
+    # bank 0 and sources 5 mod 6 drain into it. A one-beat vector on context 1 holds set 0, so the second run of
+    # each source takes set 1.
+    for source in list(range(0, 37, 6)) + list(range(5, 36, 6)):
+        for set_index in (0, 1):
+            if set_index:
+                stream.beat(1, [finite(rng)], 0x01, sync=True, timed=False)
+            for index in range(6):
+                stream.beat(2, odd_drain_beat(source), last=index == 5, sync=index == 0 and not set_index)
+            if set_index:
+                stream.beat(1, [finite(rng)], 0x01, last=True, timed=False)
+
+    # restores into set 1
+    # Context 12 parks context 10 out of set 0, and context 10 comes back into set 1 once context 11 is parked
+    # from there. The words of contexts 10 and 11 in bank 0 differ from segment to segment.
+    lanes = {}
+    for context in (10, 11, 12):
+        lanes[context] = [maximal(rng.getrandbits(1), 6 * j, rng.randint(0, 29)) for j in range(7)]
+        lanes[context].append(finite(rng, segment=rng.randint(0, 36)))
+    for round_index in range(3):
+        stream.beat(10, lanes[10], sync=round_index == 0, timed=False)
+        stream.beat(11, lanes[11], timed=False)
+        stream.beat(12, lanes[12], timed=False)
+        stream.beat(10, [finite(rng, segment=6 * j) for j in range(7)] + [finite(rng)], timed=False)
+        for context in (11, 12, 10):
+            stream.beat(context, [finite(rng)], 0x01, last=True, timed=False)
+    return stream
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench's vector files")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors"))
@@ -559,6 +601,7 @@ def main(argv=None):
         "registers": (registers, 16),
         "tap": (tap, 17),
         "tapreset": (tap_reset, 18),
+        "bank": (bank, 20),
     }
     for name, (make, seed) in tests.items():
         beats, results = make(random.Random(seed)).write(arguments.out, name)

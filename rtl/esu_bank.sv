@@ -231,6 +231,10 @@ module esu_bank #(
     // SEGMENT STATE
     for (genvar s = 0; s < ACTIVE_SETS; s++) begin : g_set
         for (genvar j = 0; j < 7; j++) begin : g_segment
+            logic [63:0] restore_word;   // segments 0 to 3 park in SRAM 0, the rest in SRAM 1
+
+            assign restore_word = (j < 4) ? sram0_read_data : sram1_read_data;
+
             esu_segment u_segment (
                 .clk            (clk),
                 .reset          (reset),
@@ -242,7 +246,7 @@ module esu_bank #(
                 .count_next     (deposit_count[j]),
                 .clear          (pass_clear[7*s+j] | park_clear[7*s+j]),
                 .restore        (restore[7*s+j]),
-                .restore_word   ((j < 4) ? sram0_read_data : sram1_read_data),
+                .restore_word   (restore_word),
                 .land           (land[7*s+j]),
                 .land_sum       (land_sum),
                 .land_value     (land_value),

@@ -141,6 +141,7 @@ module elorn_esu_tb;
     int     beats_accepted;
     int     issued_results;
     int     result_index;
+    int     results_before;     // results checked in earlier streams of this run
     bit     driver_done;
     int     notify_count;
     int     release_count;
@@ -680,6 +681,7 @@ module elorn_esu_tb;
     task automatic load(input string name);
         $readmemh({"tb/vectors/", name, ".beats.hex"}, beat_memory);
         $readmemh({"tb/vectors/", name, ".results.hex"}, result_memory);
+        results_before += result_index;
         result_index = 0;
         issued_results = 0;
         predict_beat = 0;
@@ -1129,6 +1131,8 @@ module elorn_esu_tb;
         int watchdog_us;
         errors = 0;
         cycle = 0;
+        result_index = 0;
+        results_before = 0;
         judging = 1'b0;
         rst_n = 1'b0;
         idle_inputs();
@@ -1218,7 +1222,12 @@ module elorn_esu_tb;
 
         case (test_name)
             "workload":   test_workload();
-            "directed":   test_stream("directed", 4000);
+            // Sign-off takes at most twelve runs, so the directed run carries the bank cases too
+            "directed":   begin
+                              test_stream("directed", 4000);
+                              test_stream("bank", 4000);
+                          end
+            "bank":       test_stream("bank", 4000);
             "random":     begin
                               pressure = 25;
                               latency_checks = 1'b0;
@@ -1242,7 +1251,7 @@ module elorn_esu_tb;
         if (latency_count > 0)
             $display("latency from the last deposit: %0d to %0d cycles over %0d results", latency_min, latency_max,
                      latency_count);
-        $display("%0d results checked, %0d cycles", result_index, cycle);
+        $display("%0d results checked, %0d cycles", results_before + result_index, cycle);
         if (errors == 0)
             $display("BENCH PASS");
         else
