@@ -41,3 +41,28 @@ check-floorplan: $(BANK_PLACED)
 # CI
 
 ci: check-function check-mutants check-early check-floorplan
+
+# FULL SIGN-OFF
+# Both levels from RTL to GDS, sign-off at each, and the project's own checks. It runs outside CI
+# and goes on past a failing step, so that one run shows every miss; the exit status is that of
+# the worst step.
+BANK_FINAL = $(BANK_RESULTS)/6_final.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+CHECKS = $(BUILD)/checks
+
+.PHONY: signoff layout signoff-bank signoff-top
+
+layout:
+	$(MAKE) bank-finish
+	$(MAKE) bank-views
+	$(MAKE) top-finish
+
+signoff-bank:
+	signoff run signoff/esu_bank.toml --out $(BUILD)/signoff/esu_bank -j $(SIGNOFF_CORES)
+
+signoff-top:
+	signoff run signoff/elorn_esu.toml --out $(BUILD)/signoff/elorn_esu -j $(SIGNOFF_CORES)
+
+signoff: layout
+	$(MAKE) -k signoff-bank signoff-top; status=$$?; \
+	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status

@@ -27,23 +27,28 @@ $(BANK_BUILD)/floorplan/area.mk: flow/floorplan.py
 $(addprefix bank-,$(FLOW_STAGES)): bank-%: $(BANK_BUILD)/floorplan/area.mk
 	$(BANK_FLOW) $*
 
-# Each timing view is written in a session with one corner loaded, because with both the fast view
-# takes the slow clock-to-output. The top and sign-off read the copies in build/views.
+# The top and sign-off read the bank's views, layout and chain lengths from build/views. Each timing
+# view is written in a session of its own from the routed database and its parasitics.
 VIEWS = $(CURDIR)/build/views
+BANK_LIBS = $(shell $(BANK_FLOW) -s --no-print-directory print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+VIEW_ENV = VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
+    VIEW_SDC=$(CURDIR)/constraints/esu_bank/esu_bank.sdc VIEW_DIR=$(VIEWS)
 
 define write_bank_views
-	$(BANK_FLOW) do-generate_abstract CORNERS=slow
-	$(BANK_FLOW) do-generate_abstract CORNERS=fast
-	$(BANK_FLOW) do-generate_abstract CORNERS=typical
 	mkdir -p $(VIEWS)
-	cp $(addprefix $(BANK_RESULTS)/esu_bank,.lef _slow.lib _fast.lib _typical.lib) $(VIEWS)
+	$(VIEW_ENV) VIEW_CORNER=slow VIEW_LIBS="$(call BANK_LIBS,SLOW)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/slow.log
+	$(VIEW_ENV) VIEW_CORNER=fast VIEW_LIBS="$(call BANK_LIBS,FAST)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/fast.log
+	$(VIEW_ENV) VIEW_CORNER=typical VIEW_LIBS="$(call BANK_LIBS,TYPICAL)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/typical.log
+	cp $(BANK_RESULTS)/6_final.gds $(VIEWS)/esu_bank.gds
+	cp $(BANK_RESULTS)/scan_stitch.json $(VIEWS)/esu_bank_scan_stitch.json
 endef
 
 bank-views: $(BANK_BUILD)/floorplan/area.mk
 	$(write_bank_views)
 
-# A missing view is written from the placed bank, so that the top can start from a clean build
+# Missing views are written from the routed bank, so that the top can start from a clean build
 $(VIEWS)/esu_bank.lef: | $(BANK_BUILD)/floorplan/area.mk
+	$(BANK_FLOW) finish
 	$(write_bank_views)
 
 # TOP

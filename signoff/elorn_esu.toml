@@ -42,6 +42,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are swapped in and stitched by the flow after synthesis"
 
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches sit where a chain enters a bank and where it leaves the TAP's clock branch, so that each receiving flop gets half a cycle of hold"
+
 # PORTS
 # The locked entries bind the functional interfaces in func and mbist. This entry gives every port
 # its driver and load, and holds the other ports (rst_n, scan_*, test_mode, and all ports in the

@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends each of the four chains, so that the top's first scan flop after the bank gets half a cycle of hold"
+
 # PORTS
 # Budgets from the floorplan, derived in constraints/esu_bank/esu_bank.sdc; "*" is the loosest entry
 [[timing.port]]

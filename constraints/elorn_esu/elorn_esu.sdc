@@ -39,6 +39,13 @@ switch $::esu_mode {
     flow {
         # The flow leaves scan_en free so that repair sees the enable and shift paths, and keeps test mode off
         set_case_analysis 0 [get_ports test_mode]
+        # The enable changes only while the tester holds the clock, and the sign-off modes hold it
+        # constant, so its tree gets one shift period and no hold repair
+        set_max_delay 10000 -from [get_ports scan_en]
+        set_false_path -hold -from [get_ports scan_en]
+        # Outside test mode the TAP's first scan flop is on tck, so its shift path from scan_in
+        # crosses from clk, and it too gets one shift period
+        set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks tck]
     }
     default {
         error "elorn_esu.sdc: unknown mode $::esu_mode"

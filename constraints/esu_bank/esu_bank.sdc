@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 switch $::esu_mode {
-    func - mbist {
-        # Functional and BIST modes hold the scan enable low
+    func - mbist - view {
+        # Functional and BIST modes hold the scan enable low, and so do the timing views
         set_case_analysis 0 [get_ports scan_en]
         # Test mode is off outside scan
         set_case_analysis 0 [get_ports test_mode]
@@ -34,6 +34,10 @@ switch $::esu_mode {
     flow {
         # The flow leaves scan_en free so that repair sees the enable and shift paths, and keeps test mode off
         set_case_analysis 0 [get_ports test_mode]
+        # The enable changes only while the tester holds the clock, and the sign-off modes hold it
+        # constant, so its tree gets one shift period and no hold repair
+        set_max_delay 10000 -from [get_ports scan_en]
+        set_false_path -hold -from [get_ports scan_en]
     }
     default {
         error "esu_bank.sdc: unknown mode $::esu_mode"
@@ -49,13 +53,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # BOUNDARY
-# The flow's database also gives the bank's timing views, where a driver on clk would be counted into
-# every arc, so only the sign-off modes drive the clock pin
+# A driver on clk would be counted into every arc of the timing views, so the flow leaves the clock
+# pin undriven and the views no input at all
 set driven [all_inputs]
 if {$::esu_mode eq "flow"} {
     set driven [delete_from_list $driven [get_ports clk]]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+if {$::esu_mode ne "view"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

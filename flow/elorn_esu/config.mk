@@ -48,16 +48,19 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl
+export ESU_BANK_STITCH = $(BANK_VIEWS)/esu_bank_scan_stitch.json
 export PLACE_DENSITY = 0.60
 
-# Until the chains are stitched the banks' scan inputs hang straight off the south pins, and global
-# placement drops a few port buffers on a bank, so legalization may carry a cell up to 100 um
+# Global placement drops a few port buffers on a bank, so legalization may carry a cell up to 100 um
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export ESU_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
+export ESU_BANK_SLOW_LIB = $(BANK_VIEWS)/esu_bank_slow.lib
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 
@@ -66,3 +69,8 @@ export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export ADDITIONAL_GDS = $(BANK_VIEWS)/esu_bank.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/pre_final_report.tcl
+export SKIP_REPORT_METRICS = 1

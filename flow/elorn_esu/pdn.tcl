@@ -21,7 +21,7 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # pdngen puts V6 cuts 34 nm apart where the kit's rules want 45, and V8 cuts too close for the GDS
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -29,4 +29,4 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Each bank brings its supply on M6 straps; the die grid's M7 crosses them and this grid adds the vias
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells esu_bank -orient {R0 R180} \
     -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -48,6 +48,7 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 
@@ -56,6 +57,7 @@ export PLACE_DENSITY = 0.62
 # built, so the tree step skips its own repair and the hook repairs after reading the SDC again
 export SKIP_CTS_REPAIR_TIMING = 1
 export ESU_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 
@@ -64,5 +66,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
-# ABSTRACT
-export ABSTRACT_SOURCE ?= 3_place
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/pre_final_report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,23 @@
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, and the tree is routed on M4 and M5
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCKS
+# The tree builder puts SRAMs and banks on a macro tree of its own and then delays the register tree
+# to match it, by 4 ns in a trial of the top. Their clock pins leave the tree here, and after it each
+# SRAM joins the leaf beside it and each bank a branch early enough for its own tree.
+set ::sram_clock_pins {}
+set ::bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master]} {
+        set iterm [$inst findITerm clk]
+        lappend ::sram_clock_pins [list $inst [[$iterm getNet] getName]]
+        $iterm disconnect
+    } elseif {$master eq "esu_bank"} {
+        set iterm [$inst findITerm clk]
+        lappend ::bank_clock_pins [list $inst [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "pre_cts: [llength $::sram_clock_pins] SRAM and [llength $::bank_clock_pins] bank clock pins set aside"

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+"""Scan chain order by placement, for the stitch at global placement."""
+
+import argparse
+import json
+import math
+import sys
+
+import numpy
+
+
+# CHAIN TARGETS
+
+def bank_targets(flop_count, chains):
+    base, extra = divmod(flop_count, chains)
+    return [base + (1 if index < extra else 0) for index in range(chains)]
+
+
+def top_targets(top_clk_flops, tck_flops, bank_lengths, banks):
+    # Every global chain gets the same flat length, so the top flops make up for the bank chains
+    chains = banks * len(bank_lengths)
+    total = top_clk_flops + tck_flops + banks * sum(bank_lengths)
+    base, extra = divmod(total, chains)
+    flat = [base + (1 if index < extra else 0) for index in range(chains)]
+    segments = []
+    for chain in range(chains):
+        top_share = flat[chain] - bank_lengths[chain % len(bank_lengths)]
+        if chain == 0:
+            top_share -= tck_flops
+        if top_share < 2:
+            sys.exit(f"scan_stitch: chain {chain} has no room for top flops")
+        first = top_share // 2
+        segments.append((first, top_share - first))
+    return flat, segments
+
+
+# WORMS
+# Each segment grows from its own start point by taking the free flop nearest its tail. Of the
+# segments that are least filled, within a slack, the one with the nearest free flop moves
+# next, so that lengths stay equal as they grow and a segment jumps only when it must.
+
+FILL_SLACKS = (0.0, 0.03, 0.1, 0.2)
+
+
+def grow(points, starts, targets, slack):
+    free = numpy.ones(len(points), dtype=bool)
+    tails = [numpy.array(start, dtype=float) for start in starts]
+    orders = [[] for _ in starts]
+    filled = [0] * len(starts)
+    nearest = [None] * len(starts)
+    remaining = len(points)
+    if sum(targets) != remaining:
+        sys.exit(f"scan_stitch: targets add up to {sum(targets)} for {remaining} flops")
+
+    def closest(segment):
+        offsets = points - tails[segment]
+        distance = numpy.abs(offsets[:, 0]) + numpy.abs(offsets[:, 1])
+        distance[~free] = math.inf
+        pick = int(numpy.argmin(distance))
+        return float(distance[pick]), pick
+
+    while remaining:
+        open_segments = [index for index in range(len(starts)) if filled[index] < targets[index]]
+        lowest = min(filled[index] / targets[index] for index in open_segments)
+        best = None
+        for index in open_segments:
+            if filled[index] / targets[index] > lowest + slack:
+                continue
+            if nearest[index] is None or not free[nearest[index][1]]:
+                nearest[index] = closest(index)
+            if best is None or nearest[index][0] < best[1][0]:
+                best = (index, nearest[index])
+        segment, (_, pick) = best
+        free[pick] = False
+        orders[segment].append(pick)
+        tails[segment] = points[pick]
+        nearest[segment] = None
+        filled[segment] += 1
+        remaining -= 1
+    return orders
+
+
+# LONG HOPS
+# A flop that leaves a long hop on both sides is taken out and put back where it adds the least,
+# within its own segment, so that segment lengths stay as they are.
+
+def hop_length(points, first, second):
+    return abs(points[first][0] - points[second][0]) + abs(points[first][1] - points[second][1])
+
+
+def relocate(points, order, start):
+    changed = True
+    rounds = 0
+    while changed and rounds < 20:
+        changed = False
+        rounds += 1
+        for position in range(len(order)):
+            before = points[order[position - 1]] if position else start
+            after = points[order[position + 1]] if position + 1 < len(order) else None
+            here = points[order[position]]
+            cost = abs(here[0] - before[0]) + abs(here[1] - before[1])
+            if after is not None:
+                cost += abs(here[0] - after[0]) + abs(here[1] - after[1])
+                cost -= abs(after[0] - before[0]) + abs(after[1] - before[1])
+            best_gain = 1e-6
+            best_slot = None
+            rest = order[:position] + order[position + 1:]
+            for slot in range(1, len(rest)):
+                left = points[rest[slot - 1]]
+                right = points[rest[slot]]
+                added = (abs(here[0] - left[0]) + abs(here[1] - left[1]) +
+                         abs(here[0] - right[0]) + abs(here[1] - right[1]) -
+                         abs(left[0] - right[0]) - abs(left[1] - right[1]))
+                if cost - added > best_gain:
+                    best_gain = cost - added
+                    best_slot = slot
+            if best_slot is not None and cost > 30.0:
+                flop = order[position]
+                order[:] = rest[:best_slot] + [flop] + rest[best_slot:]
+                changed = True
+    return order
+
+
+def two_opt(points, order, start, passes=3):
+    # Reverse a stretch wherever that shortens the two hops at its ends
+    path = [None] + list(order)
+
+    def location(index):
+        return start if path[index] is None else points[path[index]]
+
+    for _ in range(passes):
+        improved = False
+        for first in range(0, len(path) - 2):
+            a = location(first)
+            b = location(first + 1)
+            for second in range(first + 2, min(len(path) - 1, first + 60)):
+                c = location(second)
+                d = location(second + 1)
+                old = abs(a[0] - b[0]) + abs(a[1] - b[1]) + abs(c[0] - d[0]) + abs(c[1] - d[1])
+                new = abs(a[0] - c[0]) + abs(a[1] - c[1]) + abs(b[0] - d[0]) + abs(b[1] - d[1])
+                if new + 1e-6 < old:
+                    path[first + 1:second + 1] = reversed(path[first + 1:second + 1])
+                    b = location(first + 1)
+                    improved = True
+        if not improved:
+            break
+    return path[1:]
+
+
+def move_blocks(points, order, start, limit=30.0, longest_block=120):
+    # A stretch reached or left by a long hop is cut out and put back, either way round, between two
+    # flops where every new hop is short
+    def where(path, index):
+        return start if index < 0 else points[path[index]]
+
+    def hop(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    for _ in range(40):
+        path = list(order)
+        long_hops = [index for index in range(len(path)) if hop(where(path, index - 1), where(path, index)) > limit]
+        if not long_hops:
+            break
+        done = False
+        for cut in long_hops:
+            blocks = [(cut, cut + length) for length in range(1, longest_block) if cut + length <= len(path)]
+            blocks += [(cut - length, cut) for length in range(1, longest_block) if cut - length >= 0]
+            for first, last in blocks:
+                block = path[first:last]
+                rest = path[:first] + path[last:]
+                joined = hop(where(rest, first - 1), where(rest, first)) if first < len(rest) else 0.0
+                if joined > limit:
+                    continue
+                for slot in range(0, len(rest) + 1):
+                    left = where(rest, slot - 1)
+                    right = where(rest, slot) if slot < len(rest) else None
+                    for candidate in (block, block[::-1]):
+                        head = points[candidate[0]]
+                        tail = points[candidate[-1]]
+                        if hop(left, head) > limit or (right is not None and hop(tail, right) > limit):
+                            continue
+                        inner = max((hop(points[a], points[b]) for a, b in zip(candidate, candidate[1:])), default=0.0)
+                        if inner > limit:
+                            continue
+                        order[:] = rest[:slot] + candidate + rest[slot:]
+                        done = True
+                        break
+                    if done:
+                        break
+                if done:
+                    break
+            if done:
+                break
+        if not done:
+            break
+    return order
+
+
+def polish(points, order, start):
+    order = two_opt(points, order, start)
+    order = relocate(points, order, start)
+    order = two_opt(points, order, start)
+    return move_blocks(points, order, start)
+
+
+# PLAN
+# The segments are grown with each slack and polished, and the draw with the fewest long hops wins
+
+def count_long(points, order, start, limit=30.0):
+    hops = [hop_length(points, order[index - 1], order[index]) for index in range(1, len(order))]
+    if order:
+        hops.append(abs(points[order[0]][0] - start[0]) + abs(points[order[0]][1] - start[1]))
+    return sum(hop > limit for hop in hops), sum(hops)
+
+
+def best_orders(points, starts, targets):
+    best = None
+    for slack in FILL_SLACKS:
+        orders = grow(points, starts, targets, slack)
+        orders = [polish(points, order, numpy.array(start, dtype=float)) for order, start in zip(orders, starts)]
+        scores = [count_long(points, order, start) for order, start in zip(orders, starts)]
+        score = (sum(item[0] for item in scores), sum(item[1] for item in scores))
+        print(f"scan_stitch: slack {slack}: {score[0]} hops over 30 um, {score[1]:.0f} um in all")
+        if best is None or score < best[0]:
+            best = (score, orders)
+    return best[1]
+
+
+def plan(data):
+    flops = data["flops"]
+    level = data["level"]
+    lines = []
+    report = {"level": level, "chains": []}
+
+    clk = [flop for flop in flops if flop["branch"] == "clk"]
+    tck = [flop for flop in flops if flop["branch"] == "tck"]
+    falling = [flop for flop in clk if flop["edge"] == "fall"]
+    if falling:
+        sys.exit(f"scan_stitch: {len(falling)} falling-edge flops on the clk branch, first {falling[0]['name']}")
+    points = numpy.array([[flop["x"], flop["y"]] for flop in clk], dtype=float)
+
+    if level == "esu_bank":
+        chains = len(data["scan_in"])
+        targets = bank_targets(len(clk), chains)
+        starts = [data["scan_in"][index]["xy"] for index in range(chains)]
+        orders = best_orders(points, starts, targets)
+        for index in range(chains):
+            order = orders[index]
+            lines.append(f"chain\t{index}")
+            lines.append(f"in\tscan_in[{index}]")
+            lines += [f"flop\t{clk[flop]['name']}" for flop in order]
+            lines.append(f"latch\tscan_lockup_{index}\tclk")
+            lines.append(f"out\tscan_out[{index}]")
+            report["chains"].append({"chain": index, "flops": len(order), "latches": 1,
+                                     "longest_hop_um": longest(points, order, starts[index])})
+        return lines, report
+
+    bank_lengths = data["bank_chain_lengths"]
+    banks = len(data["banks"])
+    flat, segments = top_targets(len(clk), len(tck), bank_lengths, banks)
+    chains = len(flat)
+
+    # Segment A starts at the chain's scan_in pin and segment B ends at its scan_out pin, so both
+    # grow from the southwest pins, and each is read backwards for B
+    starts = []
+    targets = []
+    for chain in range(chains):
+        starts.append(data["scan_in"][chain]["xy"])
+        targets.append(segments[chain][0])
+        starts.append(data["scan_out"][chain]["xy"])
+        targets.append(segments[chain][1])
+    orders = best_orders(points, starts, targets)
+
+    # The TCK branch leads chain 0, its falling-edge flop first, and ends on a latch of its own
+    tck_points = numpy.array([[flop["x"], flop["y"]] for flop in tck], dtype=float)
+    tck_order = []
+    if tck:
+        tck_first = sorted(range(len(tck)), key=lambda index: tck[index]["edge"] != "fall")
+        falling_tck = [index for index in tck_first if tck[index]["edge"] == "fall"]
+        rising_tck = [index for index in tck_first if tck[index]["edge"] != "fall"]
+        start = numpy.array(data["scan_in"][0]["xy"], dtype=float)
+        tck_order = falling_tck + grow(tck_points[rising_tck], [
+            tck_points[falling_tck[-1]] if falling_tck else start], [len(rising_tck)], 0.0)[0]
+        tck_order = falling_tck + [rising_tck[index] for index in tck_order[len(falling_tck):]]
+
+    for chain in range(chains):
+        bank, index = divmod(chain, len(bank_lengths))
+        first = orders[2 * chain]
+        second = orders[2 * chain + 1]
+        lines.append(f"chain\t{chain}")
+        lines.append(f"in\tscan_in[{chain}]")
+        latches = 2
+        if chain == 0 and tck_order:
+            lines += [f"flop\t{tck[flop]['name']}" for flop in tck_order]
+            lines.append(f"latch\tscan_lockup_tck\ttck")
+            latches += 1
+        lines += [f"flop\t{clk[flop]['name']}" for flop in first]
+        lines.append(f"latch\tscan_lockup_{chain}\tclk")
+        lines.append(f"bank\t{data['banks'][bank]}\t{index}")
+        lines += [f"flop\t{clk[flop]['name']}" for flop in reversed(second)]
+        lines.append(f"out\tscan_out[{chain}]")
+        top_flops = len(first) + len(second) + (len(tck_order) if chain == 0 else 0)
+        report["chains"].append({
+            "chain": chain, "top_flops": top_flops, "flat_flops": top_flops + bank_lengths[index],
+            "latches": latches, "target_flat_flops": flat[chain],
+            "longest_hop_um": max(longest(points, first, starts[2 * chain]),
+                                  longest(points, second, starts[2 * chain + 1]))})
+    return lines, report
+
+
+def longest(points, order, start):
+    hops = [hop_length(points, order[index - 1], order[index]) for index in range(1, len(order))]
+    if order:
+        hops.append(abs(points[order[0]][0] - start[0]) + abs(points[order[0]][1] - start[1]))
+    return round(max(hops), 2) if hops else 0.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flops")
+    parser.add_argument("plan")
+    parser.add_argument("report")
+    args = parser.parse_args()
+    with open(args.flops) as handle:
+        data = json.load(handle)
+    lines, report = plan(data)
+    with open(args.plan, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(args.report, "w") as handle:
+        json.dump(report, handle, indent=1)
+    hops = [chain["longest_hop_um"] for chain in report["chains"]]
+    print(f"scan_stitch: {len(report['chains'])} chains planned, longest hop {max(hops):.1f} um (Manhattan, cell origins)")
+
+
+if __name__ == "__main__":
+    main()
