@@ -73,7 +73,7 @@
    "+test=registers",
    "+test=tap",
    "+test=tapreset +seed=1",
-   "+test=bistfault +sram_fault=u_bank0.u_sram1,a7,46,1"
+   "+test=bistfault +sram_fault=u_bank0*sram1,a7,46,1"
   ],
   "instance": "dut.u_bank0"
  },

@@ -40,6 +40,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends each of the four chains, so that the top's first scan flop after the bank gets half a cycle of hold"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every bank flop takes clk in all modes, so the bank has no clock mux and test_mode, kept in its port list, has no load"
+
 # PORTS
 # Budgets from the floorplan, derived in constraints/esu_bank/esu_bank.sdc; "*" is the loosest entry
 [[timing.port]]

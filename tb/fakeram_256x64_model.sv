@@ -23,9 +23,10 @@ module fakeram_256x64 (
 
     // FAULT SELECTION
     // +sram_fault=INSTANCE,ADDRESS,BIT,VALUE puts one stuck-at cell into every instance whose path
-    // contains INSTANCE (hex address, decimal bit and value). Characters other than letters, digits
-    // and underscores compare as one dot, so one pattern such as u_bank3.u_sram1 matches RTL and
-    // netlist paths alike and needs no quoting in a shell.
+    // matches INSTANCE (hex address, decimal bit and value). Characters other than letters, digits,
+    // underscores and stars compare as one dot, and a star stands for any text, so one pattern such
+    // as u_bank3*sram1 matches RTL paths and flattened netlist paths (u_bank3.u_u_sram1.u_macro)
+    // alike.
     bit                  faulty;
     reg [ADDR_WIDTH-1:0] fault_address;
     int                  fault_bit;
@@ -52,11 +53,36 @@ module fakeram_256x64 (
         return result;
     endfunction
 
-    function automatic bit contains(input string text, input string part);
-        for (int index = 0; index + part.len() <= text.len(); index++)
+    function automatic int find(input string text, input string part, input int start);
+        for (int index = start; index + part.len() <= text.len(); index++)
             if (text.substr(index, index + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
+                return index;
+        return -1;
+    endfunction
+
+    // A star in the pattern stands for any text, and the pieces between stars must appear in order
+    function automatic bit path_matches(input string text, input string pattern);
+        string piece;
+        string plain;
+        int from;
+        int found;
+        piece = "";
+        from = 0;
+        for (int index = 0; index <= pattern.len(); index++) begin
+            if (index < pattern.len() && pattern[index] != "*") begin
+                piece = $sformatf("%s%c", piece, pattern[index]);
+            end else begin
+                plain = plain_path(piece);
+                if (plain.len() > 0) begin
+                    found = find(text, plain, from);
+                    if (found < 0)
+                        return 1'b0;
+                    from = found + plain.len();
+                end
+                piece = "";
+            end
+        end
+        return 1'b1;
     endfunction
 
     string setting;
@@ -96,7 +122,7 @@ module fakeram_256x64 (
                 $sscanf(bit_text, "%d", fault_bit) != 1 || $sscanf(value_text, "%d", value) != 1 ||
                 address < 0 || address >= WORD_DEPTH || fault_bit < 0 || fault_bit >= BITS || value < 0 || value > 1)
                 $error("+sram_fault=%s is not INSTANCE,ADDRESS,BIT,VALUE", setting);
-            else if (contains(plain_path($sformatf("%m")), plain_path(instance_text))) begin
+            else if (path_matches(plain_path($sformatf("%m")), instance_text)) begin
                 faulty = 1'b1;
                 fault_address = ADDR_WIDTH'(address);
                 fault_value = value[0];
