@@ -61,6 +61,11 @@ export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 
+# The first routed bank missed setup by 22 ps and the slew limit by 14 ps where repair after the
+# tree had met both, so repair after the tree and at global route keeps that much in hand
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

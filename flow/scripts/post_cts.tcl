@@ -29,6 +29,59 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# BANK CLOCK STRINGS
+# A string of buffers from the tree net whose estimated arrival at the bank pin is nearest the aim
+proc bank_clock_string {block inst nets aim dbu} {
+    set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    lassign [pin_center [$inst findITerm clk]] pin_x pin_y
+    set best_net NULL
+    set best_error inf
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [pin_center $driver] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set stages [expr {max(1, int(ceil($distance / 60.0)))}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        # About 30 ps a stage for a buffer and its 60 um of M5
+        set estimate [expr {$arrival + 30.0 * $stages}]
+        set error [expr {abs($estimate - $aim) + 0.05 * $distance}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_net $net
+            set best [list $x $y $stages]
+        }
+    }
+    lassign $best x y stages
+    set from $best_net
+    set buffers {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $buffer_master "clkbuf_bank_[$inst getName]_$stage"]
+        set to [odb::dbNet_create $block "clk_bank_[$inst getName]_$stage"]
+        $to setSigType CLOCK
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $to
+        set fraction [expr {($stage - 0.5) / $stages}]
+        $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction)}] [expr {round($y + ($pin_y - $y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set from $to
+    }
+    [$inst findITerm clk] connect $from
+    return [list $buffers "from [$best_net getName] through $stages buffers"]
+}
+
+proc remove_bank_clock_string {block inst buffers} {
+    [$inst findITerm clk] disconnect
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -95,48 +148,33 @@ if {[llength $::bank_clock_pins]} {
         $register_arrival $bank_insertion $target]
 
     # Each pin is driven through a string of buffers of its own, one every 60 um at most, so that the
-    # wire to it loads no branch of the tree
-    set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    # wire to it loads no branch of the tree. The string is chosen from estimated delays, timed, and
+    # chosen again against a corrected target until the pin's arrival is within 10 ps of the target.
     foreach entry $::bank_clock_pins {
         lassign $entry inst root_name
-        lassign [pin_center [$inst findITerm clk]] pin_x pin_y
-        set best_net NULL
-        set best_error inf
-        foreach net $nets {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
+        set aim $target
+        set best_miss inf
+        for {set round 0} {$round < 4} {incr round} {
+            set string [bank_clock_string $block $inst $nets $aim $dbu]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+            set miss [expr {$arrival - $target}]
+            puts [format "post_cts: %s round %d, %s, pin at %.1f ps, %+.1f ps from the target" \
+                [$inst getName] $round [lindex $string 1] $arrival $miss]
+            if {abs($miss) < abs($best_miss)} {
+                set best_miss $miss
+                set best_aim $aim
             }
-            lassign [pin_center $driver] x y
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            set stages [expr {max(1, int(ceil($distance / 60.0)))}]
-            set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-            # About 30 ps a stage for a buffer and its 60 um of M5
-            set estimate [expr {$arrival + 30.0 * $stages}]
-            set error [expr {abs($estimate - $target) + 0.05 * $distance}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best_net $net
-                set best [list $arrival $distance $estimate $x $y $stages]
+            if {abs($miss) <= 10.0 || $round == 3} {
+                break
             }
+            remove_bank_clock_string $block $inst [lindex $string 0]
+            set aim [expr {$aim - $miss}]
         }
-        lassign $best arrival distance estimate x y stages
-        set from $best_net
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            set name "clkbuf_bank_[$inst getName]_$stage"
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set to [odb::dbNet_create $block "clk_bank_[$inst getName]_$stage"]
-            $to setSigType CLOCK
-            [$buffer findITerm A] connect $from
-            [$buffer findITerm Y] connect $to
-            set fraction [expr {($stage - 0.5) / $stages}]
-            $buffer setLocation [expr {round($x + ($pin_x - $x) * $fraction)}] [expr {round($y + ($pin_y - $y) * $fraction)}]
-            $buffer setPlacementStatus PLACED
-            set from $to
+        if {$best_aim != $aim} {
+            remove_bank_clock_string $block $inst [lindex $string 0]
+            bank_clock_string $block $inst $nets $best_aim $dbu
         }
-        [$inst findITerm clk] connect $from
-        puts [format "post_cts: %s clock from %s through %d buffers, driver at %.1f ps and %.1f um away, about %.1f ps at the pin" \
-            [$inst getName] [$best_net getName] $stages $arrival $distance $estimate]
     }
     estimate_parasitics -placement
 }
