@@ -173,8 +173,40 @@ if {[llength $::bank_clock_pins]} {
         }
         if {$best_aim != $aim} {
             remove_bank_clock_string $block $inst [lindex $string 0]
-            bank_clock_string $block $inst $nets $best_aim $dbu
+            set string [bank_clock_string $block $inst $nets $best_aim $dbu]
         }
+
+        # Neighbouring banks pass the ring in one cycle with little to spare, so the string's
+        # buffers are then resized, a step at a time, until the pin is within 3 ps of the target
+        set sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+        estimate_parasitics -placement
+        set miss [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target}]
+        for {set step 0} {$step < 8 && abs($miss) > 3.0} {incr step} {
+            set best_change {}
+            set best_trim $miss
+            foreach buffer [lindex $string 0] {
+                set master [[$buffer getMaster] getName]
+                set index [lsearch $sizes [regsub {_ASAP7_75t_L$} $master ""]]
+                foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+                    if {$other < 0 || $other >= [llength $sizes]} {
+                        continue
+                    }
+                    $buffer swapMaster [[ord::get_db] findMaster "[lindex $sizes $other]_ASAP7_75t_L"]
+                    set trial [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target}]
+                    if {abs($trial) < abs($best_trim)} {
+                        set best_trim $trial
+                        set best_change [list $buffer "[lindex $sizes $other]_ASAP7_75t_L"]
+                    }
+                    $buffer swapMaster [[ord::get_db] findMaster $master]
+                }
+            }
+            if {$best_change eq {}} {
+                break
+            }
+            [lindex $best_change 0] swapMaster [[ord::get_db] findMaster [lindex $best_change 1]]
+            set miss $best_trim
+        }
+        puts [format "post_cts: %s trimmed to %+.1f ps from the target" [$inst getName] $miss]
     }
     estimate_parasitics -placement
 }
