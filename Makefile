@@ -50,7 +50,7 @@ BANK_FINAL = $(BANK_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 CHECKS = $(BUILD)/checks
 
-.PHONY: signoff layout signoff-bank signoff-top
+.PHONY: signoff layout signoff-bank signoff-top own-checks
 
 layout:
 	$(MAKE) bank-finish
@@ -63,6 +63,21 @@ signoff-bank:
 signoff-top:
 	signoff run signoff/elorn_esu.toml --out $(BUILD)/signoff/elorn_esu -j $(SIGNOFF_CORES)
 
+# The project's own checks, each run even when one before it fails
+own-checks:
+	mkdir -p $(CHECKS)
+	status=0; \
+	openroad -python -exit scripts/scan_chains.py esu_bank $(BANK_FINAL) --out $(BANK_RESULTS)/scan_chains.json || status=1; \
+	openroad -python -exit scripts/scan_chains.py elorn_esu $(TOP_FINAL) --bank-chains $(BANK_RESULTS)/scan_chains.json \
+	    --out $(TOP_RESULTS)/scan_chains.json || status=1; \
+	python3 scripts/gate_sim.py all --out $(BUILD)/gatesim/final || status=1; \
+	python3 scripts/flat_timing.py --jobs 3 --out $(BUILD)/flat_timing || status=1; \
+	openroad -python -exit scripts/check_physical.py --out $(CHECKS)/physical.json || status=1; \
+	python3 scripts/ir_scaling.py esu_bank elorn_esu --out $(CHECKS)/ir_scaling.json || status=1; \
+	bash scripts/four_state.sh --out $(BUILD)/four_state || status=1; \
+	openroad -python -exit scripts/outline.py $(BANK_FINAL) $(TOP_FINAL) --out $(CHECKS)/outline.json || status=1; \
+	exit $$status
+
 signoff: layout
-	$(MAKE) -k signoff-bank signoff-top; status=$$?; \
+	$(MAKE) -k signoff-bank signoff-top own-checks; status=$$?; \
 	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status

@@ -341,6 +341,15 @@ where a chain crosses between the two branches. Every clock gate is an ICG cell
 whose SE input is ``scan_en``, so all flops are clocked during shift. The
 chain definitions are handed off with the netlist.
 
+The chains are stitched after global placement and ordered again after
+detailed placement, by ``flow/scripts/scan_stitch.tcl`` with the order from
+``scan_stitch.py``. Each segment grows from its pin by taking the free flop
+nearest its tail, and the segments of a level grow in turn so that their
+lengths stay equal. The TAP's flops lead chain 0, with the falling-edge TDO
+flop first, and a lockup latch on the TCK branch follows them. Lockup latches
+are DLLx1, open while their clock is low. Every flop is an SDFH or SDFL with
+QN only, so a chain inverts once per flop.
+
 BIST
 ~~~~
 
@@ -434,6 +443,17 @@ Most loads are in the banks far from the pin. Insertion delay is at most 600 ps
 from the pin and skew at most 100 ps, measured flat over both levels. The far
 banks are planned near 450 ps (estimate). Each bank gates its clock per set and
 segment with ICG cells.
+
+The tree builder puts SRAM and bank clock pins on a macro tree of their own
+and delays the register tree to match it, by 4 ns in a trial of the top. The
+flow therefore takes those pins off the tree before it is built. Each SRAM
+then joins the leaf net of the register nearest its clock pin. Each bank pin
+is driven by a string of buffers, one every 60 um at most, from the tree net
+whose arrival brings the pin to the registers' mean arrival less the bank's
+own insertion delay (the ``max_clock_tree_path`` of its slow view). The
+string is timed, chosen again if it misses by more than 10 ps, and its
+buffers are resized until the pin is within a few picoseconds of the target,
+because neighbouring banks pass the ring in one cycle with little to spare.
 
 Timing is closed for setup at SS (0.63 V, 100 C) and for hold at both SS and FF,
 with ASAP7's one set of extraction rules, 5% OCV, 30 ps of setup uncertainty

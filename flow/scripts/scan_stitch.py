@@ -8,6 +8,10 @@ import sys
 
 import numpy
 
+# The specification allows 30 um between scan elements, measured pin to pin, which can read about
+# a micron more than the cell origins that this script measures
+HOP_LIMIT = 28.0
+
 
 # CHAIN TARGETS
 
@@ -114,7 +118,7 @@ def relocate(points, order, start):
                 if cost - added > best_gain:
                     best_gain = cost - added
                     best_slot = slot
-            if best_slot is not None and cost > 30.0:
+            if best_slot is not None and cost > HOP_LIMIT:
                 flop = order[position]
                 order[:] = rest[:best_slot] + [flop] + rest[best_slot:]
                 changed = True
@@ -147,7 +151,7 @@ def two_opt(points, order, start, passes=3):
     return path[1:]
 
 
-def move_blocks(points, order, start, limit=30.0, longest_block=120):
+def move_blocks(points, order, start, limit=HOP_LIMIT, longest_block=120):
     # A stretch reached or left by a long hop is cut out and put back, either way round, between two
     # flops where every new hop is short
     def where(path, index):
@@ -206,7 +210,7 @@ def polish(points, order, start):
 # PLAN
 # The segments are grown with each slack and polished, and the draw with the fewest long hops wins
 
-def count_long(points, order, start, limit=30.0):
+def count_long(points, order, start, limit=HOP_LIMIT):
     hops = [hop_length(points, order[index - 1], order[index]) for index in range(1, len(order))]
     if order:
         hops.append(abs(points[order[0]][0] - start[0]) + abs(points[order[0]][1] - start[1]))
@@ -220,7 +224,7 @@ def best_orders(points, starts, targets):
         orders = [polish(points, order, numpy.array(start, dtype=float)) for order, start in zip(orders, starts)]
         scores = [count_long(points, order, start) for order, start in zip(orders, starts)]
         score = (sum(item[0] for item in scores), sum(item[1] for item in scores))
-        print(f"scan_stitch: slack {slack}: {score[0]} hops over 30 um, {score[1]:.0f} um in all")
+        print(f"scan_stitch: slack {slack}: {score[0]} hops over {HOP_LIMIT:.0f} um, {score[1]:.0f} um in all")
         if best is None or score < best[0]:
             best = (score, orders)
     return best[1]
