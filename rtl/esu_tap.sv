@@ -51,7 +51,7 @@ module esu_tap (
     // CONTROLLER
     // All sixteen codes are states, so five cycles with TMS high reach
     // Test-Logic-Reset from any power-up value.
-    logic [3:0] state;
+    (* fsm_encoding = "none" *) logic [3:0] state;   // a one-hot recoding would lose that
     logic [3:0] state_next;
 
     always_comb begin
