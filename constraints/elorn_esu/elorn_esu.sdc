@@ -43,9 +43,6 @@ switch $::esu_mode {
         # constant, so its tree gets one shift period and no hold repair
         set_max_delay 10000 -from [get_ports scan_en]
         set_false_path -hold -from [get_ports scan_en]
-        # Outside test mode the TAP's first scan flop is on tck, so its shift path from scan_in
-        # crosses from clk, and it too gets one shift period
-        set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks tck]
     }
     default {
         error "elorn_esu.sdc: unknown mode $::esu_mode"
@@ -89,15 +86,19 @@ set_output_delay {*}$core_clock -min 0 $register_outputs
 # TAP
 set tap_inputs [get_ports {tap_tms tap_tdi}]
 if {$test_clock} {
+    # The TAP is idle during scan test, and TDO leaves a falling-edge flop half a period after
+    # its launch, so the TAP's output gets 20% of the test period
     set tap_clock $core_clock
     set tap_budget [expr {0.4 * $clk_period}]
+    set tdo_budget [expr {0.2 * $clk_period}]
 } else {
     set tap_clock [at_mean_arrival tck]
     set tap_budget 8000
+    set tdo_budget $tap_budget
 }
 set_input_delay {*}$tap_clock -max $tap_budget $tap_inputs
 set_input_delay {*}$tap_clock -min 0 $tap_inputs
-set_output_delay {*}$tap_clock -max $tap_budget [get_ports tap_tdo]
+set_output_delay {*}$tap_clock -max $tdo_budget [get_ports tap_tdo]
 set_output_delay {*}$tap_clock -min 0 [get_ports tap_tdo]
 
 # SCAN AND TEST CONTROLS
@@ -112,6 +113,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # CROSSINGS
 if {!$test_clock} {
+    # Outside test mode the TAP's first scan flop, the falling-edge TDO flop, is on tck, so the shift
+    # path into its SI pin crosses from clk. scan_en holds every SI pin off in these modes (the
+    # shift mode times the path at the test clock), so it gets one shift period.
+    set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks tck]
+
     # The start toggle and the macro select leave tck for clk through a synchronizer or as a static
     # value, so one clk period bounds them and hold has no meaning
     set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
