@@ -10,75 +10,105 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![top level after global placement](runs/elorn_esu_placed.png)
+![routed top level](runs/elorn_esu_routed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: RTL, bench
-and constraints are complete at full size, and both levels are placed. Clock
-trees, routing, scan stitching and the full sign-off runs come next.
+The design is **not signed off**. Both levels have been taken to GDS once, with
+scan chains, clock trees, routing and the bank's timing views, and the whole
+sign-off has run on each level (the first full pass,
+[runs/first_pass.rst](runs/first_pass.rst)). Every miss it found is listed
+below and in [signoff/pending](signoff/pending).
+
+## RTL freeze
+
+The RTL is frozen at commit b10f8c3. Any later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The last changes
+before the freeze were made for these runs: a named restore word in the bank,
+which Icarus could not elaborate in the four-state run (2c5238b), and a binary
+TAP controller, since the rtl check of run A5 found that Yosys had recoded it
+to one-hot, which loses the TMS reset from some power-up codes (b10f8c3). The
+top's layout (run A5) predates b10f8c3 and must be rebuilt.
+
+Measured areas of the routed levels (B9, A5; `scripts/outline.py`) and the
+outline that 53% partition utilization gives:
+
+| level | standard cells | macros | core now | utilization now |
+|---|---|---|---|---|
+| `esu_bank` | 4,617 um2 (36,583 cells with taps) | 1,404.5 um2 (2 SRAMs) | 115.94 x 85.86 um | 60.5% |
+| `elorn_esu` | 9,266 um2 (76,292 cells) | 62,370 um2 (6 banks) | 462.24 x 230.04 um | 67.4% with banks |
+
+| outline at 53% | size |
+|---|---|
+| bank core | 123.876 x 91.800 um |
+| bank die | 126.036 x 93.960 um |
+| top die (twice as wide as tall, same spine and channels) | 488.160 x 244.080 um |
 
 ## Targets and results
 
-Figures come from the bench and sign-off runs at commit a7b2940 (function; CI on commit 14cea93
-gave the same) and from the trial placement runs B7 (bank with scan flops, commit ebae428) and A4 (top with scan flops, commit 205b06c; A3 for the global route) of [runs/trial_placement.rst](runs/trial_placement.rst). Timing is at SS with placement
-parasitics and ideal clocks, so it is a placement estimate, not sign-off.
+Function figures come from sign-off run B9 (commit ad63ce5 flow, RTL of
+2c5238b). Layout figures come from runs B9 (bank) and A5 (top, flow of
+48b19b5, signed off with B9's views), and from the rerun of the top's failed
+checks at c0b8f23; see [runs/first_pass.rst](runs/first_pass.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | spread data, elements per 100 cycles | at least 800 | 800 | bench `test=workload` |
 | one segment, elements per 100 cycles | at least 400 | 400 | bench `test=workload` |
-| latency after the last deposit, `res_ready` high | at most 96 cycles | 93 (93 to 95 over all results) | bench `test=workload`, `test=backtoback` |
-| two contexts alternating, spread / one segment | no cost for a set change | 800 / 400 | bench `test=contexts` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
-| coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | `signoff --only coverage`, top |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 27 / 17, bank 26 / 20 (final RTL) | `signoff --only mutants`, CI on 205b06c |
-| cells, bank (`ACTIVE_SETS` = 2) | planned 22,000, at most 66,000 | 27,709 | `signoff --only size` |
-| cells, top | planned 20,000 (locked 40,000), at most 60,000 | 61,279 with buffers, size check passes | `signoff --only size` |
-| setup at SS, func, bank | 0 ps | WNS -7.5 ps, TNS -0.013 ns (all in `u_pass_stage`) | B7 |
-| setup at SS, func, top | 0 ps | WNS +30.5 ps, TNS 0, with 8,543 scan flops | A4 |
-| setup at SS, shift | 0 ps | +9.05 ns bank, +0.48 ns top | B7, A4 |
-| hold | 0 ps at FF | -55 ps bank at FF (B4), -37 ps at SS (B7), -3 ps top at FF, before any repair | B4, B7, A3 |
-| SLVT share | at most 28% | 20.5% bank, 0% top, about 15% flat | B7, A3 |
-| partition utilization | 53% | 54.1% with 3,050 scan flops | B7 |
-| top channels | at most 12 um | 6.01 um | A3 |
-| global route overflow | 0 | 0 bank (to M6, B4), 0 top (to M7, A3) | B4, A3 |
-| bank die / top die | 2:1 top outline | 118.10 x 88.02 um / 464.40 x 232.20 um, spine 54 um | B4, A3 |
-| clock insertion / skew | 600 ps / 100 ps | not built yet | |
-| IR drop at 1.25 x workload | 3% | not run yet | |
-| scan chains within 2%, hops 30 um | | not stitched yet | |
+| latency after the last deposit | at most 96 cycles | 93 | bench |
+| bench runs | all pass | every run at both levels, and on both netlists (gatesim) | sign-off B9, A5 |
+| coverage, lines / branches | 90% / 90% | 98.4% / 97.8% (bank run) | sign-off B9 |
+| mutants, all / control | 85% / 70% | bank 29 of 30 / 20 of 20 | sign-off B9 |
+| setup at SS, bank | 0 ps | -0.5 ps, 1 endpoint | B9 |
+| setup at SS, top | 0 ps | -52 ps, 20 ring endpoints (bank 3 to bank 4) | A5 rerun |
+| hold, bank | 0 ps | +12.6 ps (FF) | B9 |
+| hold, top | 0 ps | met in func and mbist; -331 ps (SS) in shift and capture, 66 paths into the TAP | A5 |
+| flat setup / hold at SS | 0 ps | -169 ps (func, before c0b8f23) / -331 ps (shift) | `scripts/flat_timing.py` on A5 and B9 |
+| clock insertion, flat | at most 600 ps | 460 to 619 ps at SS, 295 to 432 ps at FF | same |
+| clock skew, flat | at most 100 ps | 158 ps SS, 139 ps TT, 137 ps FF | same |
+| clock-pin slew | 60 ps at TT | 49 ps | same |
+| slew | 320 ps | bank 365 ps on 20 pins; top 1.665 ns on `test_mode` | B9, A5 |
+| SLVT share | at most 28% | bank 17.3%, top 0%, flat 12.9% of cells | `scripts/check_physical.py` |
+| partition utilization | 53% | 60.5% | same |
+| top channels | at most 12 um | 5.98 to 6.03 um | same |
+| global-route overflow, DRC | 0 | 0 and 0 at both levels | B9, A5 |
+| IR drop at 1.25 x workload | 3% | bank 0.43% (0.34% at the workload, scaled); top pending | `scripts/ir_scaling.py` |
+| scan chains within 2% | 2% | 1,118 to 1,119 flops flat (0.09%); bank 763, 763, 762, 762 | `scripts/scan_chains.py` |
+| scan hops | 30 um except across a lockup latch | bank 29.6 um; top 113 hops over, longest 142.5 um | same |
+| scan flush and BIST on final netlists | pass | pass, stuck cell found at its address and bit | `scripts/gate_sim.py` |
+| four-state run after reset | no unknown control output | pass | `scripts/four_state.sh` |
 
 ## Status
 
-Closed at this commit:
+Closed:
 
-- specification, interface and review table ([doc/](doc/)), with rows R1 to R13 of the plan review,
-  the two cases of the second review (parking before drains land, and a TMS reset that could start
-  BIST) and the change to arbitration by beats;
-- the reference model and the self-checking bench; every run passes at both levels, with the
-  throughput and latency goals met;
-- RTL of both levels at full size, with `ACTIVE_SETS` = 2, the setting nearest 22,000 cells a bank
-  (two sets already give 27,709);
-- constraints for the four modes at both levels; `signoff --early` passes at both levels;
-- floorplan generator, power grids and placement of both levels with no global-route overflow.
+- specification, interface and review table ([doc/](doc/)); reference model and self-checking
+  bench, with directed bank cases that catch three more bank mutants;
+- RTL of both levels, frozen at b10f8c3;
+- scan: SDFH swap, chains stitched by placement and ordered again after detailed placement, with
+  DLLx1 lockup latches into and out of each bank and on the TAP's branch; hand-off file
+  `scan_chains.json` written by `scripts/scan_chains.py`;
+- clock trees with the SRAM and bank clock pins off the macro tree, the banks driven by trimmed
+  buffer strings;
+- both levels routed with fill to GDS, no overflow and no DRC marker; bank timing views from the
+  routed bank, one corner a session, from an SDC mode without `set_driving_cell`;
+- sign-off run in full on both levels; the project's own checks written and each seen to fail on
+  a bad input: flat timing and clock, scan chains, gate-level flush and BIST, four-state run,
+  SLVT, utilization and channels, IR scaling.
 
-Open, with the reason:
+Open, with the reason (rows in [signoff/pending](signoff/pending)):
 
-- bank setup at SS misses by 7.5 ps after placement with scan flops (within the aim of -47 ps
-  for this stage), all in the final-pass stage, which merges its operands in front of the
-  ring-in register;
-- the top has 61,279 cells in synthesis against the plan's 20,000 (the size check allows up to
-  60,000 logic cells and passes); the aligners (about 26,000 cells) and the beat queue (about
-  11,000) are the largest units;
-- scan stitching (flops are swapped, chains not yet stitched), clock trees, routing, GDS, views from the routed bank and the full
-  `signoff run` at either level have not been done, so nothing is signed off;
-- the bench measures latency as a bound from the port timing (the deposit is not visible at the
-  ports), which can read one or two cycles high, never low;
-- the mutant checks pass, the bank's with no mutant to spare; the survivors include real bench
-  gaps (restores into set 1 with distinct words in neighbouring segments, a pass over a pending
-  drain in one given segment, BIST failures in banks other than bank 0), listed in
-  [runs/function_runs.rst](runs/function_runs.rst); the segment resolve's carry of two (S + C + P
-  at least 2^57) was not reached by any input sequence found and stays uncovered.
-
-Rows in [signoff/pending](signoff/pending) list what the checks run in CI do not yet meet.
+- top setup: the ring from bank 3 to bank 4 misses by 52 ps, of which 14 ps were clock skew that
+  the trimmed strings remove (run A6); the rest needs tighter ring budgets in the bank;
+- top hold in the test modes: -331 ps into the TAP's flops, whose branch is balanced only for tck;
+- flat clock: insertion 619 ps at SS and skew of about 140 to 160 ps at every corner;
+- slew: 20 pins of the bank's pass stage at 365 ps, and the top's case-analysis nets
+  (`test_mode` at 1.665 ns) left unbuffered by repair;
+- bank setup -0.5 ps on one endpoint, and bank utilization 60.5% against 53%;
+- 113 scan hops over 30 um at the top;
+- equiv and rtl at the top: 24 bank scan inputs rewired by the stitch (tool: `[[inserted]]` takes
+  ports only), and the TAP encoding fixed in b10f8c3 but not yet in a layout;
+- the top's layout is older than b10f8c3 and the trimmed strings (019b703), so it must be rebuilt;
+- an ECO stage on the routed database was tried and crashed the router; there is none yet;
+- the top's own IR figure and the flat drop at 1.25 times the workload.
 
 ## Running it
 
@@ -87,29 +117,35 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
-both levels, takes the bank through global placement, runs `signoff run
---early` on the placed bank and on the synthesized top, and holds the placed
-bank to its floorplan and scan targets with `scripts/check_floorplan.py`. On
-15 cores it took 19 minutes (commit 205b06c, on a clean clone with an empty HOME).
+both levels, takes the bank through placement (with the scan stitch), runs
+`signoff run --early` on the placed bank and on the synthesized top, and holds
+the placed bank to its floorplan and scan targets with
+`scripts/check_floorplan.py`. On 15 cores it took 19 minutes (commit 205b06c).
 
-Other targets: `make vectors` regenerates `tb/vectors` from
-`model/gen_vectors.py`; `make -f flow/flow.mk bank-synth bank-floorplan
-bank-place bank-views top-synth top-floorplan top-place` runs the flow stage by
-stage into `build/flow/`. `build/` may be a link to a cache folder; everything
-in it is rebuilt from committed files.
+    make signoff
 
-The floorplan check is seen to fail on a bad input with
+builds both levels from RTL to GDS, writes the bank's views, runs `signoff run`
+on both levels and then the project's own checks (`own-checks`). It runs
+outside CI and takes about three hours on eight cores. The flow stages are also
+reachable one at a time with `make -f flow/flow.mk bank-synth ... bank-finish
+bank-views top-synth ... top-finish`. `build/` may be a link to a cache folder;
+everything in it is rebuilt from committed files.
+
+Each own check is seen to fail on a bad input, for example
 
     openroad -python -exit scripts/check_floorplan.py esu_bank \
         build/flow/esu_bank/results/asap7/esu_bank/base/3_place.odb \
         --floorplan tests/cases/floorplan_ring_in_east.py
 
+and the cases under `tests/cases/` and the records under `runs/` give the
+others.
+
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, together with OpenROAD-flow-scripts and the ASAP7 platform
-in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, KLayout and Python 3 with its standard library. Nothing else is
+in `$FLOW_HOME`, OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout and Python 3 with numpy. Nothing else is
 installed.
 
 ## Layout of the repository
@@ -117,11 +153,11 @@ installed.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, the SRAM model with an injectable fault, generated vectors |
+| tb/ | top-level testbench, four-state bench, gate-level benches, the SRAM model with an injectable fault, generated vectors |
 | model/ | reference model and vector generator |
 | constraints/ | SDC per level and mode (func, mbist, shift, capture) |
-| flow/ | ORFS settings, floorplan generator, power grids, Tcl hooks |
-| scripts/ | the floorplan and scan target check |
+| flow/ | ORFS settings, floorplan generator, power grids, Tcl hooks, scan stitch |
+| scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | runs/ | run table, run records and pictures |
 | doc/ | specification, interface, design review |
