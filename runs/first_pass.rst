@@ -118,7 +118,7 @@ register tree. In A5 the strings were chosen from estimated delays only, and ban
      - PASS
    * - grid, power, IR
      - FAIL / ERROR: no feed points, bank report missing while B9 ran
-     - grid PASS, power PASS, IR below
+     - grid and power PASS (165 mW); IR FAIL: 17.0% on VSS, 4.2% on VDD
    * - setup at SS, func and mbist
      - -155 ps, ``scan_in[0]`` into the falling-edge TDO flop, 21 endpoints
      - -52 ps, ``u_bank3`` ring to ``u_bank4``, 20 endpoints
@@ -140,6 +140,11 @@ register tree. In A5 the strings were chosen from estimated delays only, and ban
    * - lvs, macros, routing, placement, corners, parasitics, bench, coverage, gatesim
      - PASS
      - 
+
+The VSS drop peaks along the spine's first row above bank 0 (119 mV at x = 170 um). That row's
+VSS rail at y = 89.64 um has no via to the M5 straps between x = 100 and 200 um, where each row
+above it has 37, because it lies on the edge of the bank grid's halo, so it is fed only from far
+away. The rows need to start clear of the halo, or the halo must shrink.
 
 The hold misses in the test modes are all paths from the clk branch into the TAP's flops, which
 take clk through the clock mux in test mode. The tree builder balanced the TAP branch only for
@@ -229,7 +234,8 @@ Scan and own checks
    * - channels
      - 5.98 to 6.03 um
    * - IR drop at 1.25 times the workload
-     - bank 0.43% (0.34% at the workload, scaled)
+     - bank 0.43% (0.34% at the workload); top 21.3% on VSS and 5.3% on VDD (17.0% and 4.2% at
+       the workload); bumps to bank cells 21.7% against 3%
 
 Not run or not judged
 ---------------------
@@ -237,4 +243,3 @@ Not run or not judged
 - The top was not rebuilt after b10f8c3 (TAP encoding) or 019b703 (trimmed strings).
 - equiv and rtl were not rerun on the top after the constraint changes, since they do not read
   the SDC.
-- The drop of the top and the flat drop at 1.25 times the workload wait for the top's IR result.

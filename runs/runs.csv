@@ -11,3 +11,6 @@ elorn_esu,place,0.049,0.000,-0.003,0,,7388,5146697 (rtl/ modified)
 esu_bank,place,-0.013,-0.216,-0.044,,,3705,cf7f595
 esu_bank,place,-0.0075,-0.013,-0.037,,,3948,ebae428
 elorn_esu,place,0.0305,0.000,,,,8045,205b06c
+esu_bank,route,-0.022,-0.498,,0,0,,48b19b5
+esu_bank,route,-0.0005,-0.0005,0.0126,0,0,4583,ad63ce5
+elorn_esu,route,-0.052,-0.266,-0.331,0,,,48b19b5 (signed off with the views of ad63ce5 and c0b8f23 constraints)

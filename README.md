@@ -70,7 +70,7 @@ checks at c0b8f23; see [runs/first_pass.rst](runs/first_pass.rst).
 | partition utilization | 53% | 60.5% | same |
 | top channels | at most 12 um | 5.98 to 6.03 um | same |
 | global-route overflow, DRC | 0 | 0 and 0 at both levels | B9, A5 |
-| IR drop at 1.25 x workload | 3% | bank 0.43% (0.34% at the workload, scaled); top pending | `scripts/ir_scaling.py` |
+| IR drop at 1.25 x workload | 3% stacked (2.25% top, 0.75% bank) | bank 0.43%; top 21.3% VSS, 5.3% VDD; stacked 21.7% | `scripts/ir_scaling.py` on B9 and the A5 rerun |
 | scan chains within 2% | 2% | 1,118 to 1,119 flops flat (0.09%); bank 763, 763, 762, 762 | `scripts/scan_chains.py` |
 | scan hops | 30 um except across a lockup latch | bank 29.6 um; top 113 hops over, longest 142.5 um | same |
 | scan flush and BIST on final netlists | pass | pass, stuck cell found at its address and bit | `scripts/gate_sim.py` |
@@ -108,7 +108,9 @@ Open, with the reason (rows in [signoff/pending](signoff/pending)):
   ports only), and the TAP encoding fixed in b10f8c3 but not yet in a layout;
 - the top's layout is older than b10f8c3 and the trimmed strings (019b703), so it must be rebuilt;
 - an ECO stage on the routed database was tried and crashed the router; there is none yet;
-- the top's own IR figure and the flat drop at 1.25 times the workload.
+- top IR drop: 17.0% on VSS at the workload (21.3% scaled), along the spine's first row above
+  bank 0, whose VSS rail has no via to the straps there because it lies on the edge of the bank
+  grid's halo; 4.2% on VDD.
 
 ## Running it
 
