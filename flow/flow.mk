@@ -31,14 +31,17 @@ $(addprefix bank-,$(FLOW_STAGES)): bank-%: $(BANK_BUILD)/floorplan/area.mk
 # view is written in a session of its own from the routed database and its parasitics.
 VIEWS = $(CURDIR)/build/views
 BANK_LIBS = $(shell $(BANK_FLOW) -s --no-print-directory print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
-VIEW_ENV = VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
-    VIEW_SDC=$(CURDIR)/constraints/esu_bank/esu_bank.sdc VIEW_DIR=$(VIEWS)
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(CURDIR)/constraints/esu_bank/esu_bank.sdc VIEW_DIR=$(VIEWS)
+
+define write_views_from
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=slow VIEW_LIBS="$(call BANK_LIBS,SLOW)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/slow.log
+	$(VIEW_ENV) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=fast VIEW_LIBS="$(call BANK_LIBS,FAST)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/fast.log
+	$(VIEW_ENV) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=typical VIEW_LIBS="$(call BANK_LIBS,TYPICAL)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/typical.log
+endef
 
 define write_bank_views
-	mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW_CORNER=slow VIEW_LIBS="$(call BANK_LIBS,SLOW)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/slow.log
-	$(VIEW_ENV) VIEW_CORNER=fast VIEW_LIBS="$(call BANK_LIBS,FAST)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/fast.log
-	$(VIEW_ENV) VIEW_CORNER=typical VIEW_LIBS="$(call BANK_LIBS,TYPICAL)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/typical.log
+	$(call write_views_from,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef)
 	cp $(BANK_RESULTS)/6_final.gds $(VIEWS)/esu_bank.gds
 	cp $(BANK_RESULTS)/scan_stitch.json $(VIEWS)/esu_bank_scan_stitch.json
 endef
@@ -46,10 +49,13 @@ endef
 bank-views: $(BANK_BUILD)/floorplan/area.mk
 	$(write_bank_views)
 
-# Missing views are written from the routed bank, so that the top can start from a clean build
+# The top's synthesis and floorplan need only the bank's pins and a timing view, so a missing set
+# is written from the placed bank with placement parasitics (CI stops there). bank-views replaces
+# it with the routed bank's before the top goes further.
 $(VIEWS)/esu_bank.lef: | $(BANK_BUILD)/floorplan/area.mk
-	$(BANK_FLOW) finish
-	$(write_bank_views)
+	$(BANK_FLOW) place
+	$(call write_views_from,$(BANK_RESULTS)/3_place.odb,placement)
+	cp $(BANK_RESULTS)/scan_stitch.json $(VIEWS)/esu_bank_scan_stitch.json
 
 # TOP
 $(TOP_BUILD)/floorplan/area.mk: flow/floorplan.py $(VIEWS)/esu_bank.lef

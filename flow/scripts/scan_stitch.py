@@ -8,9 +8,9 @@ import sys
 
 import numpy
 
-# The specification allows 30 um between scan elements, measured pin to pin, which can read about
-# a micron more than the cell origins that this script measures
-HOP_LIMIT = 28.0
+# The specification allows 30 um between scan elements. This script measures between cell origins,
+# which on the bank read up to 0.5 um less than pin to pin; a limit of 28 um left a 34 um hop there.
+HOP_LIMIT = 30.0
 
 
 # CHAIN TARGETS

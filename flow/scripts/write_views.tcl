@@ -7,7 +7,13 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 set ::esu_mode view
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
+# Views for the top's synthesis come from the placed bank, before it has parasitics of its own
+if {$::env(VIEW_SPEF) eq "placement"} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(VIEW_SPEF)
+}
 set_propagated_clock [all_clocks]
 
 # The top's tree supplies the source latency
