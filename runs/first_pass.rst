@@ -137,9 +137,19 @@ register tree. In A5 the strings were chosen from estimated delays only, and ban
    * - rtl
      - FAIL: the same 24 pins, and ``u_tap.state[0]`` and ``u_tap.instruction[0]``
      - not rerun
-   * - lvs, macros, routing, placement, corners, parasitics, bench, coverage, gatesim
+   * - lvs, macros, routing, placement, corners, parasitics, bench, coverage, gatesim, sdc,
+       exceptions, constrained, clocks, goals
      - PASS
      - 
+   * - drc
+     - PASS on 226 of the die's 1,128 windows
+     - 
+   * - mutants
+     - PASS, 26 of 30 and 17 of 20
+     - 
+   * - levels
+     - ERROR: the bank's report was being rewritten by B9's run
+     - FAIL: B9 fails, and its report predates b10f8c3
 
 The VSS drop peaks along the spine's first row above bank 0 (119 mV at x = 170 um). That row's
 VSS rail at y = 89.64 um has no via to the M5 straps between x = 100 and 200 um, where each row

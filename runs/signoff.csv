@@ -1,0 +1,37 @@
+name,figure,value
+elorn_esu,bench_alternating_segment_elements_per_100_cycles,400
+elorn_esu,bench_alternating_spread_elements_per_100_cycles,800
+elorn_esu,bench_random_elements_per_100_cycles,465
+elorn_esu,bench_result_latency_cycles,93
+elorn_esu,bench_segment_elements_per_100_cycles,400
+elorn_esu,bench_spread_elements_per_100_cycles,800
+elorn_esu,cell_area_um2,9135.51
+elorn_esu,core_area_um2,106334
+elorn_esu,die_area_um2,107834
+elorn_esu,excepted_endpoints,228
+elorn_esu,exceptions,10
+elorn_esu,hold_slack_ns,-0.331192
+elorn_esu,max_delays_ns,0.943
+elorn_esu,period_ns,0.943
+elorn_esu,setup_slack_ns,-0.155145
+elorn_esu,synth_cells,61269
+elorn_esu,timed_endpoints,76004
+elorn_esu,wire_length_um,669306
+esu_bank,bench_alternating_segment_elements_per_100_cycles,400
+esu_bank,bench_alternating_spread_elements_per_100_cycles,800
+esu_bank,bench_random_elements_per_100_cycles,465
+esu_bank,bench_result_latency_cycles,93
+esu_bank,bench_segment_elements_per_100_cycles,400
+esu_bank,bench_spread_elements_per_100_cycles,800
+esu_bank,cell_area_um2,4582.6
+esu_bank,core_area_um2,9954.44
+esu_bank,die_area_um2,10395
+esu_bank,excepted_endpoints,0
+esu_bank,exceptions,6
+esu_bank,hold_slack_ns,0.012639
+esu_bank,period_ns,0.943
+esu_bank,power_mw,20.8008
+esu_bank,setup_slack_ns,-0.000485
+esu_bank,synth_cells,29388
+esu_bank,timed_endpoints,25508
+esu_bank,wire_length_um,206732

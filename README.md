@@ -56,7 +56,7 @@ checks at c0b8f23; see [runs/first_pass.rst](runs/first_pass.rst).
 | latency after the last deposit | at most 96 cycles | 93 | bench |
 | bench runs | all pass | every run at both levels, and on both netlists (gatesim) | sign-off B9, A5 |
 | coverage, lines / branches | 90% / 90% | 98.4% / 97.8% (bank run) | sign-off B9 |
-| mutants, all / control | 85% / 70% | bank 29 of 30 / 20 of 20 | sign-off B9 |
+| mutants, all / control | 85% / 70% | bank 29 of 30 / 20 of 20; top 26 of 30 / 17 of 20 | sign-off B9, A5 |
 | setup at SS, bank | 0 ps | -0.5 ps, 1 endpoint | B9 |
 | setup at SS, top | 0 ps | -52 ps, 20 ring endpoints (bank 3 to bank 4) | A5 rerun |
 | hold, bank | 0 ps | +12.6 ps (FF) | B9 |
@@ -69,7 +69,7 @@ checks at c0b8f23; see [runs/first_pass.rst](runs/first_pass.rst).
 | SLVT share | at most 28% | bank 17.3%, top 0%, flat 12.9% of cells | `scripts/check_physical.py` |
 | partition utilization | 53% | 60.5% | same |
 | top channels | at most 12 um | 5.98 to 6.03 um | same |
-| global-route overflow, DRC | 0 | 0 and 0 at both levels | B9, A5 |
+| global-route overflow, routing markers, DRC deck | 0 | 0, 0 and pass at both levels (the deck ran on 36 of 108 windows of the bank and 226 of 1,128 of the top) | B9, A5 |
 | IR drop at 1.25 x workload | 3% stacked (2.25% top, 0.75% bank) | bank 0.43%; top 21.3% VSS, 5.3% VDD; stacked 21.7% | `scripts/ir_scaling.py` on B9 and the A5 rerun |
 | scan chains within 2% | 2% | 1,118 to 1,119 flops flat (0.09%); bank 763, 763, 762, 762 | `scripts/scan_chains.py` |
 | scan hops | 30 um except across a lockup latch | bank 29.6 um; top 113 hops over, longest 142.5 um | same |
