@@ -128,7 +128,10 @@ the placed bank to its floorplan and scan targets with
 
 builds both levels from RTL to GDS, writes the bank's views, runs `signoff run`
 on both levels and then the project's own checks (`own-checks`). It runs
-outside CI and takes about three hours on eight cores. The flow stages are also
+outside CI; from these runs we expect about three and a half hours on eight
+cores. It has not yet run end to end from a clean checkout: runs B9 and A5 were
+made stage by stage with the same targets, and the own checks were run one by
+one with the commands that `own-checks` holds. The flow stages are also
 reachable one at a time with `make -f flow/flow.mk bank-synth ... bank-finish
 bank-views top-synth ... top-finish`. `build/` may be a link to a cache folder;
 everything in it is rebuilt from committed files.
