@@ -154,7 +154,8 @@ register tree. In A5 the strings were chosen from estimated delays only, and ban
 The VSS drop peaks along the spine's first row above bank 0 (119 mV at x = 170 um). That row's
 VSS rail at y = 89.64 um has no via to the M5 straps between x = 100 and 200 um, where each row
 above it has 37, because it lies on the edge of the bank grid's halo, so it is fed only from far
-away. The rows need to start clear of the halo, or the halo must shrink.
+away. With the rows 1.0 um from the banks (``MACRO_ROWS_HALO_Y``, was 0.5) a floorplan of the
+top gives every first-row rail over bank 0 its 111 vias; the top has not been rebuilt with it.
 
 The hold misses in the test modes are all paths from the clk branch into the TAP's flops, which
 take clk through the clock mux in test mode. The tree builder balanced the TAP branch only for

@@ -41,7 +41,9 @@ export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 # Rows stop 3 um short of a bank's side, so the 6 um channels and the 3 um east margin get no row
 export MACRO_ROWS_HALO_X = 3.0
-export MACRO_ROWS_HALO_Y = 0.5
+# A row that starts 0.5 um from a bank has its VSS rail on the edge of the bank grid's halo and
+# gets no via to the straps (17% of drop in run A5); from 1.0 um the first row's rails have them
+export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT)/flow/elorn_esu/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/post_floorplan.tcl
 export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl

@@ -110,7 +110,8 @@ Open, with the reason (rows in [signoff/pending](signoff/pending)):
 - an ECO stage on the routed database was tried and crashed the router; there is none yet;
 - top IR drop: 17.0% on VSS at the workload (21.3% scaled), along the spine's first row above
   bank 0, whose VSS rail has no via to the straps there because it lies on the edge of the bank
-  grid's halo; 4.2% on VDD.
+  grid's halo; 4.2% on VDD. The flow now starts the rows 1.0 um from the banks, which a floorplan
+  of the top shows giving those rails their vias; the drop has not been measured again.
 
 ## Running it
 
