@@ -115,8 +115,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 if {!$test_clock} {
     # Outside test mode the TAP's first scan flop, the falling-edge TDO flop, is on tck, so the shift
     # path into its SI pin crosses from clk. scan_en holds every SI pin off in these modes (the
-    # shift mode times the path at the test clock), so it gets one shift period.
-    set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks tck]
+    # shift mode times the path at the test clock), so it gets one shift period. The synthesized
+    # netlist has no scan flop yet, and so no such path.
+    if {[llength [get_pins -quiet -hierarchical */SI]]} {
+        set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks tck]
+    }
 
     # The start toggle and the macro select leave tck for clk through a synchronizer or as a static
     # value, so one clk period bounds them and hold has no meaning
