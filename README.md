@@ -123,7 +123,8 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. On 15 cores it took 19 minutes (commit 205b06c).
+`scripts/check_floorplan.py`. On 15 cores it took 23 minutes (commit d5ff3ed, on a clean clone
+with an empty HOME).
 
     make signoff
 
