@@ -6,7 +6,8 @@ it and had only the requirements and the plan. They worked concrete cases from
 both documents through the design step by step, recomputed its budgets and
 reported only faults that they could show with a failing case. Rows R1 to R13
 come from the first review and rows S1 and S2 from a second review of the
-fixed plan. Row C1 is the review of a later change to the arbitration. The
+fixed plan. Row C1 is the review of a later change to the arbitration. Rows T1 onward are
+faults found in the constraints and the clock plan after the first full pass. The
 reviewers also recomputed and found sound the number format ranges, the SRAM
 addressing, the ring adjacency with the north row rotated, the IR split and the
 cycle budgets of the deposit, pass and arbiter paths. Bench runs are named by
@@ -173,3 +174,14 @@ their ``test`` argument.
        segment 4. Random segments drop from the plan's estimate of about 7 to
        about 4.5, which is information only.
      - ``test=workload``, ``test=contexts``
+   * - T1
+     - high
+     - The bank's output delay of 200 ps on ``ring_out`` gave the outside 200
+       ps, so a sender could take 713 ps from its clock to its pin while the
+       receiver was promised 663 ps after its pin. A hop from bank 3 to bank 4
+       missed setup by 52 ps at the top and by 70 ps flat (runs B9, A5), with
+       250 ps from the sender's register to its pin.
+     - A ring budget in the plan's ring section. The output delay is 743 ps
+       (170 ps for the sender), the input delay 270 ps, the ring-out registers
+       are placed at their pins, and signoff's port entries match.
+     - flat setup at SS and hold at FF on every hop, ``scripts/flat_timing.py``

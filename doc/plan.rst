@@ -245,9 +245,9 @@ executes in cycle ``m + 1 + 2k`` in bank ``k mod 6``:
 Each hop leaves a register in one bank and enters a register in the next with
 only wire between, the wrap from bank 5 to bank 0 included. The receiving bank
 decodes set and index, selects the segment and compresses S, C, P and the
-carry-in between its ring pins and its ring-in register, so the ring budget
-gives the sender 200 ps from its clock to its pin and the receiver the rest. A segment therefore
-costs two cycles and a pass 84. Bank 5 sends index j+1 across the wrap and
+carry-in between its ring pins and its ring-in register, so the receiver takes
+most of the cycle (see the ring budget below). A segment therefore costs two
+cycles and a pass 84. Bank 5 sends index j+1 across the wrap and
 sends nothing after segment 41, whose digit is on its pins in cycle m+84. The
 carry out of segment 41 is dropped, because the sum fits in 2,352 bits, and
 bit 55 of digit 41 is the sign of the sum.
@@ -258,6 +258,52 @@ the first therefore never meets it, and the top allows two passes in flight.
 The digit bus is the OR of the six banks' digit outputs, which are zero when
 not valid, in three registered stages with equal latency from all banks. It
 carries the pass slot with each digit.
+
+Every hop of the ring, the wrap from bank 5 to bank 0 included, has one clk
+cycle at SS. The terms below count from the mean clock arrival at each bank's
+registers, as the bank's port budgets do. The sender's ring-out register and
+its output buffer stand at its ring-out pins. The wrap is the longest wire, 54
+um across the spine and up to 12 um along the pin spans, with one repeater.
+OCV is 5% either way on the clock paths that the two banks do not share,
+about 400 ps from the split in the top's trunk to a bank register.
+
+.. list-table:: Ring hop budget at SS (ps)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - term
+     - budget
+     - bank constraint
+   * - sender clock to ring-out pin
+     - 170
+     - output delay 743 (= 943 - 30 - 170)
+   * - wire between the pins, with a repeater on the wrap
+     - 40
+     -
+   * - skew between neighbouring bank clock pins
+     - 20
+     -
+   * - OCV on the unshared clock paths
+     - 40
+     -
+   * - arrival at the receiver's pin
+     - 270
+     - input delay 270
+   * - receiver pin to ring-in register, setup included
+     - 643
+     -
+   * - setup uncertainty
+     - 30
+     -
+   * - total
+     - 943
+     -
+
+Hold is covered inside the banks. A sender changes ring-out no earlier than
+its own mean arrival (output delay -min 0), and a receiver has delay cells
+for data that arrives up to 50 ps before its mean arrival (input delay -min
+-50), which covers the 20 ps of pin skew, 20 ps of OCV at FF and the 8 ps of
+hold uncertainty.
 
 
 Normalizer and rounder
@@ -436,24 +482,89 @@ The unit has two clocks:
      - replaced by clk through the clock mux while ``test_mode`` is high
 
 The clk pin sits at the SW corner, where the core's spine delivers the clock,
-balanced with the register file and writeback beside it. The top's tree runs up
-the west column into the spine and branches to the six bank clock pins, which
-sit at the centres of the banks' spine edges, and to the top's own registers.
-Most loads are in the banks far from the pin. Insertion delay is at most 600 ps
-from the pin and skew at most 100 ps, measured flat over both levels. The far
-banks are planned near 450 ps (estimate). Each bank gates its clock per set and
-segment with ICG cells.
+balanced with the register file and writeback beside it. Insertion delay is at
+most 600 ps from the pin and skew at most 100 ps, measured flat over both
+levels at every corner. Most loads are in the banks, far from the pin, so the
+top's distribution is drawn by hand rather than left to the tree builder:
 
-The tree builder puts SRAM and bank clock pins on a macro tree of their own
-and delays the register tree to match it, by 4 ns in a trial of the top. The
-flow therefore takes those pins off the tree before it is built. Each SRAM
-then joins the leaf net of the register nearest its clock pin. Each bank pin
-is driven by a string of buffers, one every 60 um at most, from the tree net
-whose arrival brings the pin to the registers' mean arrival less the bank's
-own insertion delay (the ``max_clock_tree_path`` of its slow view). The
-string is timed, chosen again if it misses by more than 10 ps, and its
-buffers are resized until the pin is within a few picoseconds of the target,
-because neighbouring banks pass the ring in one cycle with little to spare.
+- A trunk of BUFx24 buffers, one every 60 um on M5 and M6, runs from the pin
+  up the west column to the spine and east along the spine's centre line. Every
+  trunk stage is the same cell with the same wire, so the stages track each
+  other across corners.
+- Taps leave the trunk at four points: the west column and the middle of each
+  bank column. Each tap is padded with BUFx24 stages to the arrival of the
+  farthest tap, so the four taps are balanced by equal stage counts, not by
+  wire.
+- A bank's clock pin is driven from its column's tap by a string of two
+  buffers. Each bank's own tree has a fixed insertion of at most 210 ps at SS,
+  written into its slow view as ``max_clock_tree_path``.
+- The top's registers in a region hang on their tap through delay stages
+  equal to a bank pin's string plus the bank's insertion, less the depth of
+  the tree that the tree builder grows below them, so both levels' registers
+  are clocked together. The tree builder builds only below these nets.
+- SRAMs sit only in the banks, where each joins the leaf net nearest its
+  clock pin.
+- The TAP's registers hang on the clock mux. Its clk input is a tap branch
+  balanced like a register group, so in test mode the TAP is clocked with the
+  registers around it. In func and mbist tck is asynchronous to clk, and the
+  mux's tck input has a tree of its own.
+
+The budget below is planned (estimate) and is measured flat by
+``scripts/flat_timing.py`` in every mode.
+
+.. list-table:: Clock budget (ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - term
+     - SS
+     - TT
+     - FF
+   * - pin to the farthest tap, 9 trunk stages
+     - 270
+     - 200
+     - 160
+   * - tap to bank pin, 2 stages
+     - 60
+     - 45
+     - 35
+   * - bank pin to its registers
+     - 210
+     - 160
+     - 125
+   * - insertion, farthest register
+     - 540
+     - 405
+     - 320
+   * - margin to 600 ps
+     - 60
+     - 195
+     - 280
+   * - tap balance
+     - 15
+     - 12
+     - 10
+   * - bank pin against its target
+     - 10
+     - 8
+     - 6
+   * - skew inside a bank
+     - 40
+     - 30
+     - 25
+   * - top registers against banks
+     - 25
+     - 20
+     - 15
+   * - skew, sum of the four terms
+     - 90
+     - 70
+     - 56
+
+Hold in shift rests on lockup latches. Each bank chain ends on a latch in the
+bank, open while clk is low, and the top's TAP registers follow a latch of
+their own, so a scan hop between two branches has half a period of hold
+margin.
 
 Timing is closed for setup at SS (0.63 V, 100 C) and for hold at both SS and FF,
 with ASAP7's one set of extraction rules, 5% OCV, 30 ps of setup uncertainty

@@ -12,14 +12,12 @@ BANK_MASTER = "esu_bank"
 # PLACEMENT GRID
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-TAP_AREA = 0.108 * 0.270
-TAP_DISTANCE = 25.0
 
 # BANK
+# The outline was fixed at RTL freeze from the first full pass: cells, taps and both SRAMs at 53% of
+# the core. Cell area that the fixes after it save shows as utilization under 53%.
 UTILIZATION = 0.53
-BANK_CELL_AREA = 3628.0         # um2 of standard cells in the synthesis the outline is drawn from
-BANK_CELL_GROWTH = 1.05         # SDFH in place of 2,700 DFFHQN adds 0.073 um2 each
-BANK_ASPECT = 1.35              # width over height
+BANK_CORE = (123.876, 91.800)   # um, 2,294 sites by 340 rows
 BANK_MARGIN = 1.08              # die edge to core edge
 SRAM_KEEPOUT = 2.0
 RING_PIN_SPAN = 12.0            # ring pins sit within this distance of the north end
@@ -87,21 +85,11 @@ def tcl_box(box):
 
 def bank_outline():
     sram_width, sram_height = lef_size(PLATFORM / "lef" / f"{SRAM_MASTER}.lef", SRAM_MASTER)
-    macro_area = 2 * sram_width * sram_height
-    cell_area = BANK_CELL_AREA * BANK_CELL_GROWTH
-
-    # Taps take about one site in every TAP_DISTANCE of each row, so solve for the core with them in
-    core_area = (cell_area + macro_area) / UTILIZATION
-    for _ in range(3):
-        width = math.sqrt(core_area * BANK_ASPECT)
-        taps = (width / TAP_DISTANCE + 2) * (width / BANK_ASPECT / ROW_HEIGHT)
-        core_area = (cell_area + macro_area + taps * TAP_AREA) / UTILIZATION
-    core_width = snap(math.sqrt(core_area * BANK_ASPECT), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    core_width, core_height = BANK_CORE
     core = (BANK_MARGIN, BANK_MARGIN, BANK_MARGIN + core_width, BANK_MARGIN + core_height)
     die = (0.0, 0.0, core[2] + BANK_MARGIN, core[3] + BANK_MARGIN)
     return {"die": die, "core": core, "sram": (sram_width, sram_height),
-            "cell_area": cell_area, "macro_area": macro_area}
+            "macro_area": 2 * sram_width * sram_height}
 
 
 def bank_tcl(outline):
@@ -287,7 +275,7 @@ def main():
         die, core = outline["die"], outline["core"]
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         summary = (f"esu_bank: die {die[2]:.3f} x {die[3]:.3f} um, core {core_area:.0f} um2, "
-                   f"cells {outline['cell_area']:.0f} um2, macros {outline['macro_area']:.0f} um2")
+                   f"macros {outline['macro_area']:.0f} um2")
     else:
         if not args.bank_lef:
             parser.error("the top needs --bank-lef")

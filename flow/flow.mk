@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 8
 PYTHON ?= python3
 
@@ -14,7 +14,7 @@ BANK_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/esu_bank/config.mk WORK_HOME=$(
 
 TOP_BUILD = $(FLOW_BUILD)/elorn_esu
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/elorn_esu/base
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/elorn_esu/config.mk WORK_HOME=$(TOP_BUILD)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/elorn_esu/config.mk WORK_HOME=$(TOP_BUILD) BANK_VIEWS=$(VIEWS)
 
 FLOW_STAGES = synth floorplan place cts route finish
 
@@ -29,7 +29,7 @@ $(addprefix bank-,$(FLOW_STAGES)): bank-%: $(BANK_BUILD)/floorplan/area.mk
 
 # The top and sign-off read the bank's views, layout and chain lengths from build/views. Each timing
 # view is written in a session of its own from the routed database and its parasitics.
-VIEWS = $(CURDIR)/build/views
+VIEWS ?= $(CURDIR)/build/views
 BANK_LIBS = $(shell $(BANK_FLOW) -s --no-print-directory print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
 VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(CURDIR)/constraints/esu_bank/esu_bank.sdc VIEW_DIR=$(VIEWS)
 

@@ -97,10 +97,24 @@ def check_utilization(report, block, floorplan, level):
     percent = 100 * used / core_area
     if level == "esu_bank":
         target = 100 * floorplan.UTILIZATION
-        report.item("utilization", abs(percent - target) <= BANK_UTILIZATION_TOLERANCE,
-                    f"{percent:.1f}% of {core_area:.0f} um2, target {target:.0f}%")
+        report.item("utilization", percent <= target + BANK_UTILIZATION_TOLERANCE,
+                    f"{percent:.1f}% of {core_area:.0f} um2, outline drawn at {target:.0f}%")
     else:
         report.item("utilization", True, f"{percent:.1f}% of {core_area:.0f} um2, no target at the top")
+
+
+# OUTLINE
+
+def check_die(report, block, limits):
+    die = box_um(block, block.getDieArea())
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        report.item("die area", False, "the limits give no die_area_um2 goal")
+        return
+    low, high = goals[0].get("min", 0.0), goals[0].get("max", float("inf"))
+    report.item("die area", low <= area <= high,
+                f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um = {area:.0f} um2, goal {low:.0f} to {high:.0f}")
 
 
 # PINS
@@ -334,6 +348,7 @@ def main():
     block = db.getChip().getBlock()
 
     report = Report(args.level, read_pending(args.pending))
+    check_die(report, block, limits)
     check_utilization(report, block, floorplan, args.level)
     check_pins(report, block, floorplan, args.level, limits["routing"]["top_layer"])
     if args.level == "esu_bank":

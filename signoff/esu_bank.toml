@@ -50,18 +50,18 @@ reason = "every bank flop takes clk in all modes, so the bank has no clock mux a
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist", "shift", "capture"]
-input_ns = [-0.05, 0.2]
+input_ns = [-0.02, 0.2]
 output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [-0.05, 0.25]
+input_ns = [-0.05, 0.27]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.743]
 
 [[timing.port]]
 name = "scan_en"
@@ -73,47 +73,47 @@ input_ns = [-0.05, 0.55]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "bank_first"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "bank_last"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "dep_*"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "port_*"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "pass_start"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "pass_set*"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "pass_slot"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "mem_*"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "bist_start"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "bist_select"
-input_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "digit*"

@@ -73,9 +73,11 @@ set bank_clock [at_mean_arrival clk]
 set spine_inputs [get_ports {rst_n bank_first bank_last dep_* port_* pass_start pass_set* pass_slot mem_* bist_start bist_select}]
 set_input_delay {*}$bank_clock -max 300 $spine_inputs
 
-# A handoff gets its hold margin from delay cells between the pin and the port register, so the
-# minimum lets the sending register run 50 ps ahead of this bank's mean arrival.
-set_input_delay {*}$bank_clock -min -50 $spine_inputs
+# The top's registers are clocked with the banks' registers (15 ps of skew and 15 ps of OCV at FF,
+# from the plan's clock budget), and their clock-to-output and wire take at least 35 ps, so data
+# never arrives before this bank's mean arrival. The minimum of -20 ps keeps 20 ps of that in hand
+# without the delay cells that -50 ps needed on every spine input.
+set_input_delay {*}$bank_clock -min -20 $spine_inputs
 
 # OUTPUTS TO THE SPINE
 # The first digit-bus stage sits across the spine: 60 um with two repeaters (110 ps), the OR of a bank
@@ -85,17 +87,19 @@ set_output_delay {*}$bank_clock -max 400 $spine_outputs
 set_output_delay {*}$bank_clock -min 0 $spine_outputs
 
 # RING
-# Only wire joins two banks, at most 80 um across the spine (under 30 ps on M7). The sender drives
-# ring_out straight from its registers at the east edge, 200 ps from its clock to the pin with the
-# output buffer. The receiver decodes and compresses the pass operands in front of its ring-in
-# register, so it gets the rest: 250 ps at its pin leaves 663 ps after uncertainty.
+# A hop between neighbouring banks has one cycle for the sender's register to ring_out, the wire
+# between the pins, and the receiver's decode to its ring-in register. The budget is derived in the
+# plan's ring section. The output delay is the part of the cycle that lies outside the sender, so
+# 743 ps leaves it 170 ps from its clock to the pin. The input delay is what arrives from outside
+# the receiver: the sender's 170 ps, 40 ps of wire, 20 ps of skew between neighbouring bank pins and
+# 40 ps of OCV on the unshared clock paths, which leaves 643 ps from the pin to the register.
 set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
-set_input_delay {*}$bank_clock -max 250 $ring_inputs
-set_output_delay {*}$bank_clock -max 200 $ring_outputs
+set_input_delay {*}$bank_clock -max 270 $ring_inputs
+set_output_delay {*}$bank_clock -max 743 $ring_outputs
 
-# Delay cells in the receiving bank cover 50 ps of skew between neighbours at the fast corner,
-# against 18 ps for a branch balanced by buffers on one side and by wire on the other.
+# Hold of a hop is covered by delay cells in the receiver, which take data up to 50 ps ahead of its
+# mean arrival, and by a sender that never changes ring_out before its own mean arrival.
 set_input_delay {*}$bank_clock -min -50 $ring_inputs
 set_output_delay {*}$bank_clock -min 0 $ring_outputs
 

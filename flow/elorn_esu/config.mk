@@ -1,6 +1,6 @@
 PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 FLOORPLAN_DIR = $(WORK_HOME)/floorplan
-BANK_VIEWS = $(PROJECT)/build/views
+BANK_VIEWS ?= $(PROJECT)/build/views
 
 export DESIGN_NAME = elorn_esu
 export DESIGN_NICKNAME = elorn_esu

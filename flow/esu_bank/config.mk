@@ -48,6 +48,7 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
@@ -59,6 +60,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ESU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
+# Sign-off's hold at FF read 7 ps under the flow's estimate (run B9), and flat timing reads a bank's
+# inner hold 4 to 6 ps worse than the bank alone, so repair keeps 20 ps
 export HOLD_SLACK_MARGIN = 20
 
 # The first routed bank missed setup by 22 ps and the slew limit by 14 ps where repair after the

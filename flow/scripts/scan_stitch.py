@@ -45,8 +45,12 @@ def top_targets(top_clk_flops, tck_flops, bank_lengths, banks):
 
 FILL_SLACKS = (0.0, 0.03, 0.1, 0.2)
 
+# A hop between flops behind different clock gates crosses two branches of the tree, whose skew
+# the flow then covers with hold buffers, so such a hop counts this much longer
+GATE_PENALTY = 25.0
 
-def grow(points, starts, targets, slack):
+
+def grow(points, starts, targets, slack, gates=None):
     free = numpy.ones(len(points), dtype=bool)
     tails = [numpy.array(start, dtype=float) for start in starts]
     orders = [[] for _ in starts]
@@ -56,9 +60,13 @@ def grow(points, starts, targets, slack):
     if sum(targets) != remaining:
         sys.exit(f"scan_stitch: targets add up to {sum(targets)} for {remaining} flops")
 
+    tail_gates = [None] * len(starts)
+
     def closest(segment):
         offsets = points - tails[segment]
         distance = numpy.abs(offsets[:, 0]) + numpy.abs(offsets[:, 1])
+        if gates is not None and tail_gates[segment] is not None:
+            distance = distance + GATE_PENALTY * (gates != tail_gates[segment])
         distance[~free] = math.inf
         pick = int(numpy.argmin(distance))
         return float(distance[pick]), pick
@@ -78,6 +86,8 @@ def grow(points, starts, targets, slack):
         free[pick] = False
         orders[segment].append(pick)
         tails[segment] = points[pick]
+        if gates is not None:
+            tail_gates[segment] = gates[pick]
         nearest[segment] = None
         filled[segment] += 1
         remaining -= 1
@@ -217,10 +227,10 @@ def count_long(points, order, start, limit=HOP_LIMIT):
     return sum(hop > limit for hop in hops), sum(hops)
 
 
-def best_orders(points, starts, targets):
+def best_orders(points, starts, targets, gates=None):
     best = None
     for slack in FILL_SLACKS:
-        orders = grow(points, starts, targets, slack)
+        orders = grow(points, starts, targets, slack, gates)
         orders = [polish(points, order, numpy.array(start, dtype=float)) for order, start in zip(orders, starts)]
         scores = [count_long(points, order, start) for order, start in zip(orders, starts)]
         score = (sum(item[0] for item in scores), sum(item[1] for item in scores))
@@ -242,12 +252,14 @@ def plan(data):
     if falling:
         sys.exit(f"scan_stitch: {len(falling)} falling-edge flops on the clk branch, first {falling[0]['name']}")
     points = numpy.array([[flop["x"], flop["y"]] for flop in clk], dtype=float)
+    gate_names = sorted({flop.get("gate", "clk") for flop in clk})
+    gates = numpy.array([gate_names.index(flop.get("gate", "clk")) for flop in clk])
 
     if level == "esu_bank":
         chains = len(data["scan_in"])
         targets = bank_targets(len(clk), chains)
         starts = [data["scan_in"][index]["xy"] for index in range(chains)]
-        orders = best_orders(points, starts, targets)
+        orders = best_orders(points, starts, targets, gates)
         for index in range(chains):
             order = orders[index]
             lines.append(f"chain\t{index}")
@@ -264,51 +276,41 @@ def plan(data):
     flat, segments = top_targets(len(clk), len(tck), bank_lengths, banks)
     chains = len(flat)
 
-    # Segment A starts at the chain's scan_in pin and segment B ends at its scan_out pin, so both
-    # grow from the southwest pins, and each is read backwards for B
-    starts = []
-    targets = []
-    for chain in range(chains):
-        starts.append(data["scan_in"][chain]["xy"])
-        targets.append(segments[chain][0])
-        starts.append(data["scan_out"][chain]["xy"])
-        targets.append(segments[chain][1])
+    # Each bank chain keeps the top's scan_in port as its driver, as in the RTL, so a chain is the
+    # port, the bank's chain with its own closing latch, then top flops grown from the bank's
+    # scan_out pin, so that they come from the bank's own region
+    starts = [data["bank_scan_out"][chain]["xy"] for chain in range(chains)]
+    targets = [sum(segments[chain]) for chain in range(chains)]
     orders = best_orders(points, starts, targets)
 
-    # The TCK branch leads chain 0, its falling-edge flop first, and ends on a latch of its own
+    # The TCK branch ends chain 0 behind a clk lockup latch, its falling-edge flop last
     tck_points = numpy.array([[flop["x"], flop["y"]] for flop in tck], dtype=float)
     tck_order = []
     if tck:
-        tck_first = sorted(range(len(tck)), key=lambda index: tck[index]["edge"] != "fall")
-        falling_tck = [index for index in tck_first if tck[index]["edge"] == "fall"]
-        rising_tck = [index for index in tck_first if tck[index]["edge"] != "fall"]
-        start = numpy.array(data["scan_in"][0]["xy"], dtype=float)
-        tck_order = falling_tck + grow(tck_points[rising_tck], [
-            tck_points[falling_tck[-1]] if falling_tck else start], [len(rising_tck)], 0.0)[0]
-        tck_order = falling_tck + [rising_tck[index] for index in tck_order[len(falling_tck):]]
+        falling_tck = [index for index in range(len(tck)) if tck[index]["edge"] == "fall"]
+        rising_tck = [index for index in range(len(tck)) if tck[index]["edge"] != "fall"]
+        tail = points[orders[0][-1]] if orders[0] else numpy.array(starts[0], dtype=float)
+        grown = grow(tck_points[rising_tck], [tail], [len(rising_tck)], 0.0)[0] if rising_tck else []
+        tck_order = [rising_tck[index] for index in grown] + falling_tck
 
     for chain in range(chains):
         bank, index = divmod(chain, len(bank_lengths))
-        first = orders[2 * chain]
-        second = orders[2 * chain + 1]
+        order = orders[chain]
         lines.append(f"chain\t{chain}")
         lines.append(f"in\tscan_in[{chain}]")
-        latches = 2
-        if chain == 0 and tck_order:
-            lines += [f"flop\t{tck[flop]['name']}" for flop in tck_order]
-            lines.append(f"latch\tscan_lockup_tck\ttck")
-            latches += 1
-        lines += [f"flop\t{clk[flop]['name']}" for flop in first]
-        lines.append(f"latch\tscan_lockup_{chain}\tclk")
         lines.append(f"bank\t{data['banks'][bank]}\t{index}")
-        lines += [f"flop\t{clk[flop]['name']}" for flop in reversed(second)]
+        lines += [f"flop\t{clk[flop]['name']}" for flop in order]
+        latches = 1
+        if chain == 0 and tck_order:
+            lines.append(f"latch\tscan_lockup_{chain}\tclk")
+            lines += [f"flop\t{tck[flop]['name']}" for flop in tck_order]
+            latches += 1
         lines.append(f"out\tscan_out[{chain}]")
-        top_flops = len(first) + len(second) + (len(tck_order) if chain == 0 else 0)
+        top_flops = len(order) + (len(tck_order) if chain == 0 else 0)
         report["chains"].append({
             "chain": chain, "top_flops": top_flops, "flat_flops": top_flops + bank_lengths[index],
             "latches": latches, "target_flat_flops": flat[chain],
-            "longest_hop_um": max(longest(points, first, starts[2 * chain]),
-                                  longest(points, second, starts[2 * chain + 1]))})
+            "longest_hop_um": longest(points, order, starts[chain])})
     return lines, report
 
 

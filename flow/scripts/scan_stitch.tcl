@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock [[$inst findITerm CLK] getNet]
+    set gate clk
     if {$clock eq $clk_net} {
         set branch clk
     } elseif {$tck_net ne "NULL" && $clock eq $tck_net} {
@@ -43,11 +44,12 @@ foreach inst [$block getInsts] {
             error "scan_stitch: [$inst getName] is clocked by [$clock getName], which is neither clk, a clock gate nor the TAP clock"
         }
         set branch clk
+        set gate [[$driver getInst] getName]
     }
     lassign [$inst getLocation] x y
     set name [$inst getName]
     dict set scan_insts $name $inst
-    lappend flop_lines "{\"name\": [scan_json_string $name], \"x\": [expr {$x / double($dbu)}], \"y\": [expr {$y / double($dbu)}], \"branch\": \"$branch\", \"edge\": \"[expr {$edge eq {H} ? {rise} : {fall}}]\"}"
+    lappend flop_lines "{\"name\": [scan_json_string $name], \"x\": [expr {$x / double($dbu)}], \"y\": [expr {$y / double($dbu)}], \"branch\": \"$branch\", \"gate\": [scan_json_string $gate], \"edge\": \"[expr {$edge eq {H} ? {rise} : {fall}}]\"}"
 }
 
 # START POINTS
@@ -83,9 +85,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 set bank_lines {}
 set bank_lengths {}
+set bank_out_lines {}
 if {$level eq "elorn_esu"} {
     foreach index {0 1 2 3 4 5} {
         lappend bank_lines [scan_json_string u_bank$index]
+        set bank [$block findInst u_bank$index]
+        if {$bank eq "NULL"} {
+            error "scan_stitch: no instance u_bank$index"
+        }
+        foreach bank_chain {0 1 2 3} {
+            set box [[$bank findITerm "scan_out\[$bank_chain\]"] getBBox]
+            lappend bank_out_lines "{\"xy\": \[[expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}], [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]\]}"
+        }
     }
     set handle [open $::env(ESU_BANK_STITCH)]
     set bank_report [read $handle]
@@ -103,6 +114,7 @@ puts $handle "{\"level\": \"$level\","
 puts $handle " \"scan_in\": \[[join $in_lines ", "]\],"
 puts $handle " \"scan_out\": \[[join $out_lines ", "]\],"
 puts $handle " \"banks\": \[[join $bank_lines ", "]\],"
+puts $handle " \"bank_scan_out\": \[[join $bank_out_lines ", "]\],"
 puts $handle " \"bank_chain_lengths\": \[[join $bank_lengths ", "]\],"
 puts $handle " \"flops\": \[\n  [join $flop_lines ",\n  "]\n \]}"
 close $handle
