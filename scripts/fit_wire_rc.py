@@ -250,19 +250,17 @@ def fit_layers(rows, layers, vias, platform_layers, platform_vias):
     via_r = numpy.array([platform_vias[name] for name in vias])
 
     # Lengths below the share threshold carry the platform value into the fit
-    fixed_c = numpy.array([platform_layers[name][1] for name in layers])
-    fixed_r = numpy.array([platform_layers[name][0] for name in layers])
-    c = fixed_c.copy()
-    c[used] = nnls(lengths[:, used], cap - lengths[:, ~used] @ fixed_c[~used])
-    r = fixed_r.copy()
-    r[used] = nnls(lengths[:, used], res - cuts @ via_r - lengths[:, ~used] @ fixed_r[~used])
-
-    # Free via fit, only to see whether the extraction agrees with the platform's via values
-    free = nnls(numpy.hstack([lengths[:, used], cuts]), res - lengths[:, ~used] @ fixed_r[~used])
-    free_vias = dict(zip(vias, free[used.sum():]))
-
     platform_c = numpy.array([platform_layers[name][1] for name in layers])
     platform_r = numpy.array([platform_layers[name][0] for name in layers])
+    c = platform_c.copy()
+    c[used] = nnls(lengths[:, used], cap - lengths[:, ~used] @ platform_c[~used])
+    r = platform_r.copy()
+    r[used] = nnls(lengths[:, used], res - cuts @ via_r - lengths[:, ~used] @ platform_r[~used])
+
+    # Free via fit, only to see whether the extraction agrees with the platform's via values
+    free = nnls(numpy.hstack([lengths[:, used], cuts]), res - lengths[:, ~used] @ platform_r[~used])
+    free_vias = dict(zip(vias, free[used.sum():]))
+
     return {
         "r": dict(zip(layers, r)), "c": dict(zip(layers, c)), "used": dict(zip(layers, used)),
         "share": dict(zip(layers, share)), "total_length": dict(zip(layers, lengths.sum(0))),
@@ -293,9 +291,9 @@ def print_fit(title, fit, platform_layers, platform_vias):
         print(f"{name:6} {int(count):>19d} vias  platform {platform_vias[name]:.4e}  free fit {fit['free_vias'][name]:.4e}")
     print(f"vias carry {fit['via_share']:.1%} of the extracted resistance")
     for label in ("c_platform", "c_fit", "r_platform", "r_fit"):
-        q = fit[label]
-        print(f"{label:11} R2 {q['r2']:.4f}  rms {q['rms']:.4g}  median |err| {q['median']:.2%}  "
-              f"p90 |err| {q['p90']:.2%}  bias {q['bias']:+.2%}")
+        figures = fit[label]
+        print(f"{label:11} R2 {figures['r2']:.4f}  rms {figures['rms']:.4g}  median |err| {figures['median']:.2%}  "
+              f"p90 |err| {figures['p90']:.2%}  bias {figures['bias']:+.2%}")
 
 
 def print_by_layer(rows, fit):
@@ -360,7 +358,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        platform_layers, platform_vias, _ = read_platform(args.platform)
+        platform_layers, platform_vias, platform_wires = read_platform(args.platform)
         extracted = read_spef(args.spef)
         wires = routed_wires(args.odb)
     except (FitError, ValueError) as error:
@@ -385,8 +383,11 @@ def main():
     print_by_layer(rows[False], signal)
     print_fit("clock nets", clock, platform_layers, platform_vias)
     print_by_layer(rows[True], clock)
-    print(f"\nsignal average R {signal['average_r']:.4e} C {signal['average_c']:.4e}")
-    print(f"clock average R {clock['average_r']:.4e} C {clock['average_c']:.4e}")
+    print()
+    for label, fit in (("signal", signal), ("clock", clock)):
+        resistance, capacitance = platform_wires.get(label, (float("nan"), float("nan")))
+        print(f"{label} average R {fit['average_r']:.4e} C {fit['average_c']:.4e} "
+              f"(platform R {resistance:.4e} C {capacitance:.4e})")
 
     write_tcl(args.out, args.run, signal, clock, platform_layers, platform_vias)
     if args.table:

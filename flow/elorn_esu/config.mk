@@ -50,13 +50,12 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
+export POST_RESIZE_TCL = $(PROJECT)/flow/scripts/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl
 export ESU_BANK_STITCH = $(BANK_VIEWS)/esu_bank_scan_stitch.json
 export PLACE_DENSITY = 0.60
 
-# Global placement drops a few port buffers on a bank, so legalization may carry a cell up to 100 um
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

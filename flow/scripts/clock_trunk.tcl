@@ -227,7 +227,7 @@ proc clock_trunk_build {} {
         set index [expr {min($stages, int(floor($distance / $pitch + 1e-6)))}]
         set padding [expr {$stages - $index}]
         set away [expr {$tap eq "west" ? [list $x [expr {round($y - $pitch)}]] : [list [expr {round($x - $pitch)}] $y]}]
-        set net [trunk_padding "clkbuf_tap_$tap" [lindex $trunk_nets $index] $padding $point $away]
+        set net [trunk_padding "clkbuf_pad_$tap" [lindex $trunk_nets $index] $padding $point $away]
         if {$padding % 2} {
             set end $away
         } else {

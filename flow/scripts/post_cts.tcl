@@ -212,6 +212,7 @@ if {[llength $::bank_clock_pins]} {
 }
 
 # REPAIR
+source [file join [file dirname [info script]] test_nets.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
