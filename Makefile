@@ -53,8 +53,10 @@ CHECKS = $(BUILD)/checks
 .PHONY: signoff layout signoff-bank signoff-top own-checks
 
 layout:
+	$(MAKE) bank-eco
 	$(MAKE) bank-finish
 	$(MAKE) bank-views
+	$(MAKE) top-eco
 	$(MAKE) top-finish
 
 signoff-bank:
@@ -76,6 +78,9 @@ own-checks:
 	python3 scripts/ir_scaling.py esu_bank elorn_esu --out $(CHECKS)/ir_scaling.json || status=1; \
 	bash scripts/four_state.sh --out $(BUILD)/four_state || status=1; \
 	openroad -python -exit scripts/outline.py $(BANK_FINAL) $(TOP_FINAL) --out $(CHECKS)/outline.json || status=1; \
+	openroad -python -exit scripts/hold_buffers.py $(BANK_FINAL) --out $(CHECKS)/hold_buffers_esu_bank.json || status=1; \
+	openroad -python -exit scripts/hold_buffers.py $(TOP_FINAL) --out $(CHECKS)/hold_buffers_elorn_esu.json || status=1; \
+	openroad -python -exit scripts/spine_area.py $(TOP_RESULTS)/3_place.odb --out $(CHECKS)/spine_area.json || status=1; \
 	exit $$status
 
 signoff: layout

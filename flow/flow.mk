@@ -64,6 +64,37 @@ $(TOP_BUILD)/floorplan/area.mk: flow/floorplan.py $(VIEWS)/esu_bank.lef
 $(addprefix top-,$(FLOW_STAGES)): top-%: $(TOP_BUILD)/floorplan/area.mk
 	$(TOP_FLOW) $*
 
+# ECO
+# A stage between detailed routing and the finish: extracted parasitics, repair of the last misses,
+# and routing of the changed nets only (flow/scripts/eco.tcl). Its result becomes the level's
+# 5_route.odb, so the finish stages run on it; with nothing to repair it is the routed database.
+ECO_RUN = ECO_WORK=$(dir $@) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+    ECO_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_HOME=$(FLOW_HOME) \
+    FILL_CELLS="$$($(1) -s --no-print-directory print-FILL_CELLS | sed 's/^[A-Z_]*: //')" \
+    MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(2) \
+    ECO_SLOW_LIBS="$$($(1) -s --no-print-directory print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+    ECO_FAST_LIBS="$$($(1) -s --no-print-directory print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+    ECO_ODB_IN=$(dir $@)5_3_fillcell.odb ECO_SDC=$(dir $@)5_route.sdc ECO_ODB_OUT=$@ \
+    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco.tcl
+
+.PHONY: bank-eco top-eco
+
+$(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(call ECO_RUN,$(BANK_FLOW),M6) > $(BANK_BUILD)/logs/eco.log 2>&1
+	cp $@ $(BANK_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(call ECO_RUN,$(TOP_FLOW),M7) > $(TOP_BUILD)/logs/eco.log 2>&1
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+bank-eco: $(BANK_BUILD)/floorplan/area.mk
+	$(BANK_FLOW) route
+	$(MAKE) $(BANK_RESULTS)/5_4_eco.odb
+
+top-eco: $(TOP_BUILD)/floorplan/area.mk
+	$(TOP_FLOW) route
+	$(MAKE) $(TOP_RESULTS)/5_4_eco.odb
+
 # PICTURES
 # Placed levels as density maps, and the top's global route of the placed cells as a congestion map
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CURDIR)/flow/scripts/picture.tcl
