@@ -6,8 +6,10 @@ it and had only the requirements and the plan. They worked concrete cases from
 both documents through the design step by step, recomputed its budgets and
 reported only faults that they could show with a failing case. Rows R1 to R13
 come from the first review and rows S1 and S2 from a second review of the
-fixed plan. Row C1 is the review of a later change to the arbitration. Rows T1 onward are
-faults found in the constraints and the clock plan after the first full pass. The
+fixed plan. Row C1 is the review of a later change to the arbitration. Row T1 is a fault
+found in the constraints after the first full pass, and rows K1 to K10 come
+from a review of the new clock plan by a reviewer who had only the requirements
+and the plan, and who timed stage delays against the kit's libraries. The
 reviewers also recomputed and found sound the number format ranges, the SRAM
 addressing, the ring adjacency with the north row rotated, the IR split and the
 cycle budgets of the deposit, pass and arbiter paths. Bench runs are named by
@@ -185,3 +187,53 @@ their ``test`` argument.
        (170 ps for the sender), the input delay 270 ps, the ring-out registers
        are placed at their pins, and signoff's port entries match.
      - flat setup at SS and hold at FF on every hop, ``scripts/flat_timing.py``
+   * - K1
+     - high
+     - A trunk of BUFx24 every 60 um takes 38 to 42 ps a stage at SS with its wire, not 30, so nine stages take 351 ps and the farthest register 619 to 631 ps, over 600.
+     - Stages of 130 to 150 um on M6 and M7, four to the far tap, about 250 ps; the budget is taken from the library at each corner.
+     - flat insertion at SS, TT and FF, ``scripts/flat_timing.py``
+   * - K2
+     - high
+     - The skew budget left out OCV on unshared clock paths: 65 ps of nominal terms and 41 ps of OCV on a hop between columns give 106 ps.
+     - An OCV row in the skew budget, and the bank's inner skew and the tap balance tightened to fit 100 ps with it.
+     - flat skew at SS, TT and FF
+   * - K3
+     - high
+     - Pad stages without a trunk stage's wire are faster, so an early tap padded by stage count lands 43 to 67 ps early at SS; padded by arrival at SS it drifts 14 to 22 ps at FF.
+     - Every pad stage carries the wire of a trunk stage on the same layer, and the top's delay stages copy the bank string's cell and wire.
+     - tap and register-group arrivals at SS, TT and FF
+   * - K4
+     - medium
+     - A top register ahead of a bank's scan_in would need a latch on the top's branch; the plan named none, and top chains crossing tap regions had no rule.
+     - Each bank chain starts at the top's scan_in port with no top register ahead of it; hops between tap regions get hold buffers.
+     - shift-mode hold at FF at both levels, the gate-level flush of all chains
+   * - K5
+     - medium
+     - Hold cuts between tck and clk would hide real same-clock paths in shift and capture, where the TAP runs on clk.
+     - The plan states that the cuts apply in func and mbist only, as the constraints already do.
+     - capture-mode hold at FF with no hold exception
+   * - K6
+     - low
+     - The plan gave the bank's insertion in its slow view only, so a top balanced on it at FF would read 125 ps of skew.
+     - Each corner's view is written in its own session and carries that corner's insertion.
+     - bank insertion from each view against flat timing
+   * - K7
+     - low
+     - The ring hold paragraph allowed 20 ps of OCV at FF where about 27 ps applies, so 20 + 27 + 8 exceeds the 50 ps covered.
+     - The sender keeps 20 ps of its clock-to-output (output delay -min -20), so the two banks cover 70 ps.
+     - flat hold at FF on every hop
+   * - K8
+     - low
+     - A repeater on the wrap contradicts the rule that the top puts no cell on a ring net, and is not needed (21 ps unrepeated).
+     - No repeater; the wrap's wire is about 21 ps.
+     - no top cell on a ring net; flat setup on the wrap
+   * - K9
+     - low
+     - The core balances its neighbours against the unit's insertion, which the plan gave only as a ceiling.
+     - The integration notes publish the measured insertion at each corner.
+     - the hand-off's integration notes
+   * - K10
+     - low
+     - The ring budget's 20 ps of pin skew did not match the clock budget's terms between columns, and the wrap is not the worst OCV case.
+     - The ring budget names the hop between columns as the worst case, with its own OCV, and the wrap's margin.
+     - flat setup at SS on every hop

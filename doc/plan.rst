@@ -262,10 +262,13 @@ carries the pass slot with each digit.
 Every hop of the ring, the wrap from bank 5 to bank 0 included, has one clk
 cycle at SS. The terms below count from the mean clock arrival at each bank's
 registers, as the bank's port budgets do. The sender's ring-out register and
-its output buffer stand at its ring-out pins. The wrap is the longest wire, 54
-um across the spine and up to 12 um along the pin spans, with one repeater.
-OCV is 5% either way on the clock paths that the two banks do not share,
-about 400 ps from the split in the top's trunk to a bank register.
+its output buffer stand at its ring-out pins, and the top puts no cell on a
+ring net. The wrap is the longest wire, 54 um across the spine and up to 12 um
+along the pin spans, about 21 ps at SS unrepeated. OCV is 5% either way on the
+clock paths that the two banks do not share. Between bank columns that is
+about 400 ps from the earlier column's tap (40 ps), and on the wrap, whose
+banks share their column's tap, about 270 ps (27 ps). The rows below give the
+worse hop, between columns, and the wrap keeps 13 ps more.
 
 .. list-table:: Ring hop budget at SS (ps)
    :header-rows: 1
@@ -277,10 +280,10 @@ about 400 ps from the split in the top's trunk to a bank register.
    * - sender clock to ring-out pin
      - 170
      - output delay 743 (= 943 - 30 - 170)
-   * - wire between the pins, with a repeater on the wrap
+   * - wire between the pins (the wrap about 21)
      - 40
      -
-   * - skew between neighbouring bank clock pins
+   * - tap balance and bank pin skew between columns
      - 20
      -
    * - OCV on the unshared clock paths
@@ -300,10 +303,11 @@ about 400 ps from the split in the top's trunk to a bank register.
      -
 
 Hold is covered inside the banks. A sender changes ring-out no earlier than
-its own mean arrival (output delay -min 0), and a receiver has delay cells
-for data that arrives up to 50 ps before its mean arrival (input delay -min
--50), which covers the 20 ps of pin skew, 20 ps of OCV at FF and the 8 ps of
-hold uncertainty.
+20 ps after its own mean arrival (output delay -min -20, against at least 41
+ps of clock-to-output at FF), and a receiver has delay cells for data that
+arrives up to 50 ps before its mean arrival (input delay -min -50). Together
+they cover 70 ps at FF: 15 ps of pin and tap skew, 27 ps of OCV on the
+unshared clock paths, 8 ps of hold uncertainty and 20 ps in hand.
 
 
 Normalizer and rounder
@@ -487,19 +491,23 @@ most 600 ps from the pin and skew at most 100 ps, measured flat over both
 levels at every corner. Most loads are in the banks, far from the pin, so the
 top's distribution is drawn by hand rather than left to the tree builder:
 
-- A trunk of BUFx24 buffers, one every 60 um on M5 and M6, runs from the pin
-  up the west column to the spine and east along the spine's centre line. Every
-  trunk stage is the same cell with the same wire, so the stages track each
-  other across corners.
+- A trunk of LVT BUFx24 buffers runs from the pin up the west column on M7
+  and east along the spine's centre line on M6, one buffer every 130 to 150 um.
+  Stage delays were read from the library with their wire: a BUFx24 with 60 um
+  of M5 takes 42 ps at SS, and with 150 um of M6 about 69 ps, so long stages
+  reach the far bank in four stages.
 - Taps leave the trunk at four points: the west column and the middle of each
-  bank column. Each tap is padded with BUFx24 stages to the arrival of the
-  farthest tap, so the four taps are balanced by equal stage counts, not by
-  wire.
+  bank column. An early tap is padded with stages that carry the same wire on
+  the same layer as a trunk stage, so that every tap sees the same stages and
+  the taps track each other across corners. A stage without its wire is faster
+  and would leave a tap 40 to 70 ps early at SS.
 - A bank's clock pin is driven from its column's tap by a string of two
-  buffers. Each bank's own tree has a fixed insertion of at most 210 ps at SS,
-  written into its slow view as ``max_clock_tree_path``.
-- The top's registers in a region hang on their tap through delay stages
-  equal to a bank pin's string plus the bank's insertion, less the depth of
+  buffers. Each bank's own tree has a fixed insertion of at most 210 ps at SS.
+  Its timing view of every corner carries its insertion as
+  ``max_clock_tree_path``, since each view is written in a session of its own
+  corner.
+- The top's registers in a region hang on their tap through delay stages of
+  the bank string's cell and wire, plus the bank's insertion less the depth of
   the tree that the tree builder grows below them, so both levels' registers
   are clocked together. The tree builder builds only below these nets.
 - SRAMs sit only in the banks, where each joins the leaf net nearest its
@@ -509,8 +517,13 @@ top's distribution is drawn by hand rather than left to the tree builder:
   registers around it. In func and mbist tck is asynchronous to clk, and the
   mux's tck input has a tree of its own.
 
-The budget below is planned (estimate) and is measured flat by
-``scripts/flat_timing.py`` in every mode.
+The budget below is planned (estimate). Skew is the spread of arrivals over
+register pairs that share a timing path, with 5% OCV on their unshared clock
+paths, as sign-off reads it. The terms add, since within one corner they keep
+their sign. The worst pair is a ring hop between bank columns, whose clocks
+split at the earlier column's tap, about 400 ps from its registers at SS. The
+insertion is measured flat by ``scripts/flat_timing.py`` in every mode and
+published for the core's integrator at each corner.
 
 .. list-table:: Clock budget (ps)
    :header-rows: 1
@@ -520,51 +533,55 @@ The budget below is planned (estimate) and is measured flat by
      - SS
      - TT
      - FF
-   * - pin to the farthest tap, 9 trunk stages
-     - 270
-     - 200
+   * - pin to the farthest tap, 4 trunk stages
+     - 250
+     - 190
      - 160
    * - tap to bank pin, 2 stages
      - 60
-     - 45
-     - 35
+     - 46
+     - 38
    * - bank pin to its registers
      - 210
      - 160
      - 125
    * - insertion, farthest register
-     - 540
-     - 405
-     - 320
-   * - margin to 600 ps
-     - 60
-     - 195
-     - 280
+     - 520
+     - 396
+     - 323
+   * - insertion with 5% late derate
+     - 546
+     - 416
+     - 339
    * - tap balance
-     - 15
-     - 12
-     - 10
-   * - bank pin against its target
      - 10
      - 8
-     - 6
+     - 7
+   * - bank pin against its target
+     - 5
+     - 4
+     - 3
    * - skew inside a bank
+     - 38
+     - 30
+     - 25
+   * - OCV on 400 ps of unshared clock path
      - 40
      - 30
      - 25
-   * - top registers against banks
-     - 25
-     - 20
-     - 15
    * - skew, sum of the four terms
-     - 90
-     - 70
-     - 56
+     - 93
+     - 72
+     - 60
 
-Hold in shift rests on lockup latches. Each bank chain ends on a latch in the
-bank, open while clk is low, and the top's TAP registers follow a latch of
-their own, so a scan hop between two branches has half a period of hold
-margin.
+Hold in shift rests on lockup latches where a chain changes clock branch.
+Each bank chain starts at the top's ``scan_in`` port, with no top register
+ahead of it, and ends on a latch in the bank, open while clk is low, so the
+top's registers after it get half a period of hold margin. The top's TAP
+registers follow a latch on clk at the end of chain 0. A top chain's registers
+are drawn from its bank's region, and the few hops between tap regions get
+hold buffers. The hold cuts between tck and clk apply in func and mbist only,
+so in shift and capture, where the TAP runs on clk, those paths are timed.
 
 Timing is closed for setup at SS (0.63 V, 100 C) and for hold at both SS and FF,
 with ASAP7's one set of extraction rules, 5% OCV, 30 ps of setup uncertainty

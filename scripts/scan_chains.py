@@ -226,8 +226,10 @@ def trace(block, start, handoff, clocks, problems):
         visited.add(inst.getId())
         kind = cell_kind(inst)
         x, y = inst.getLocation()
+        # inverted: the element's scan input holds the complement of the value at the chain's scan_in
         element = {"instance": inst.getName(), "cell": inst.getMaster().getName(), "kind": kind,
-                   "x_um": round(microns(block, x), 3), "y_um": round(microns(block, y), 3)}
+                   "x_um": round(microns(block, x), 3), "y_um": round(microns(block, y), 3),
+                   "inverted": inversions % 2 == 1}
         hop = {"from": pin_xy(block, previous_out), "to": pin_xy(block, iterm)}
         if kind == "partition":
             index = scan_input(iterm)

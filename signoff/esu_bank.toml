@@ -61,7 +61,7 @@ input_ns = [-0.05, 0.27]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.743]
+output_ns = [-0.02, 0.743]
 
 [[timing.port]]
 name = "scan_en"

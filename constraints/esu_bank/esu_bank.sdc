@@ -99,9 +99,9 @@ set_input_delay {*}$bank_clock -max 270 $ring_inputs
 set_output_delay {*}$bank_clock -max 743 $ring_outputs
 
 # Hold of a hop is covered by delay cells in the receiver, which take data up to 50 ps ahead of its
-# mean arrival, and by a sender that never changes ring_out before its own mean arrival.
+# mean arrival, and by a sender that keeps ring_out for 20 ps after its own mean arrival.
 set_input_delay {*}$bank_clock -min -50 $ring_inputs
-set_output_delay {*}$bank_clock -min 0 $ring_outputs
+set_output_delay {*}$bank_clock -min -20 $ring_outputs
 
 # SCAN
 # scan_in comes from the top's lockup latch at the clock pin, open while clk is low: 60 ps through the

@@ -85,7 +85,7 @@ proc trunk_place_string {buffers start end} {
 # Stages of a delay string, from the tap towards the string's end
 proc trunk_string_buffers {group} {
     set buffers {}
-    set net [dict get $::trunk_groups $group tap]
+    set net [[ord::get_db_block] findNet [dict get $::trunk_groups $group tap]]
     set root [dict get $::trunk_groups $group root]
     while {[$net getName] ne $root} {
         set next NULL

@@ -21,19 +21,26 @@ proc handoff::word {value} {
     return "@[join [lsort -unique $objects] |]"
 }
 
+proc handoff::note {command frame arguments} {
+    set where -
+    if {[dict exists $frame file] && [dict exists $frame line]} {
+        set where "[dict get $frame file]:[dict get $frame line]"
+    }
+    set words [lmap word $arguments {handoff::word $word}]
+    puts $::handoff::record [join [list $command $where {*}$words] \t]
+}
+
+# OpenSTA reads each frame's command as a list to name the SDC line in its messages, so every line
+# of the wrapper must parse as one
 foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_case_analysis
                  set_disable_timing set_clock_groups set_clock_sense set_sense set_data_check
                  create_clock create_generated_clock} {
     if {[info commands ::$command] eq ""} continue
     rename ::$command ::handoff::original_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-        set frame [info frame -1]
-        set where -
-        if {[dict exists $frame file] && [dict exists $frame line]} {
-            set where "[dict get $frame file]:[dict get $frame line]"
-        }
-        puts $::handoff::record [join [list COMMAND $where {*}[lmap word $args {handoff::word $word}]] \t]
-        uplevel 1 [list ::handoff::original_COMMAND {*}$args]
+        handoff::note COMMAND [info frame -1] $args
+        set call [linsert $args 0 ::handoff::original_COMMAND]
+        uplevel 1 $call
     }]
 }
 
