@@ -330,9 +330,17 @@ The global-routing estimate falls further short on path resistance as fanout gro
 capacitance than the extraction on short nets, as expected from guides measured in whole GCells
 (0.57 um here). The platform's high M2 and M3 resistance happens to offset part of the first effect.
 Per-layer values scale every net alike, so they can correct the layer constants (as the fitted file
-does) but not a bias that depends on fanout. ``flow/scripts/wire_rc.tcl`` is not read by the flow
-(``LAYER_PARASITICS_FILE`` is not set). Setting it as it stands would make repair more optimistic on
-exactly the nets that fail.
+does) but not a bias that depends on fanout. Setting the fitted file would make repair more
+optimistic on exactly the nets that fail.
+
+Fix
+---
+
+The flow keeps the platform's wire RC, and the fitted file is not kept in the repository (the
+generator writes it wherever ``--out`` says). The cause is the fanout, so the flow's own SDC mode
+now sets ``set_max_fanout 24``, and repair splits every net above it before routing, where the
+estimate is close. The sign-off modes set no fanout limit of their own. The effect is measured on
+the next bank run, B10.
 
 Not checked
 -----------

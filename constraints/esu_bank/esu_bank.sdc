@@ -34,6 +34,10 @@ switch $::esu_mode {
     flow {
         # The flow leaves scan_en free so that repair sees the enable and shift paths, and keeps test mode off
         set_case_analysis 0 [get_ports test_mode]
+        # The flow's wire estimate leaves out the vias of a routed net, which grow with its fanout:
+        # a 57-load net in the pass stage read 107 ps of slew over its estimate in run B9. Repair
+        # splits such nets before routing.
+        set_max_fanout 24 [current_design]
         # The enable changes only while the tester holds the clock, and the sign-off modes hold it
         # constant, so its tree gets one shift period and no hold repair
         set_max_delay 10000 -from [get_ports scan_en]
