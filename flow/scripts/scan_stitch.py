@@ -283,15 +283,16 @@ def plan(data):
     targets = [sum(segments[chain]) for chain in range(chains)]
     orders = best_orders(points, starts, targets)
 
-    # The TCK branch ends chain 0 behind a clk lockup latch, its falling-edge flop last
+    # The TCK branch follows bank 0's first chain, whose closing latch lets the falling-edge TDO flop
+    # lead it as a full stage, and ends on a latch of its own ahead of chain 0's clk flops
     tck_points = numpy.array([[flop["x"], flop["y"]] for flop in tck], dtype=float)
     tck_order = []
     if tck:
         falling_tck = [index for index in range(len(tck)) if tck[index]["edge"] == "fall"]
         rising_tck = [index for index in range(len(tck)) if tck[index]["edge"] != "fall"]
-        tail = points[orders[0][-1]] if orders[0] else numpy.array(starts[0], dtype=float)
-        grown = grow(tck_points[rising_tck], [tail], [len(rising_tck)], 0.0)[0] if rising_tck else []
-        tck_order = [rising_tck[index] for index in grown] + falling_tck
+        start = tck_points[falling_tck[-1]] if falling_tck else numpy.array(starts[0], dtype=float)
+        grown = grow(tck_points[rising_tck], [start], [len(rising_tck)], 0.0)[0] if rising_tck else []
+        tck_order = falling_tck + [rising_tck[index] for index in grown]
 
     for chain in range(chains):
         bank, index = divmod(chain, len(bank_lengths))
@@ -299,12 +300,12 @@ def plan(data):
         lines.append(f"chain\t{chain}")
         lines.append(f"in\tscan_in[{chain}]")
         lines.append(f"bank\t{data['banks'][bank]}\t{index}")
-        lines += [f"flop\t{clk[flop]['name']}" for flop in order]
         latches = 1
         if chain == 0 and tck_order:
-            lines.append(f"latch\tscan_lockup_{chain}\tclk")
             lines += [f"flop\t{tck[flop]['name']}" for flop in tck_order]
+            lines.append(f"latch\tscan_lockup_tck\ttck")
             latches += 1
+        lines += [f"flop\t{clk[flop]['name']}" for flop in order]
         lines.append(f"out\tscan_out[{chain}]")
         top_flops = len(order) + (len(tck_order) if chain == 0 else 0)
         report["chains"].append({
