@@ -1,8 +1,10 @@
 # TRUNK SETTINGS
+# At a 57 um pitch the ten stages took about 400 ps at SS and the farthest register 715 ps, against
+# 600; long stages cost less a micron, and one stage reaches a bank pin from its tap
 set ::trunk_buffer BUFx24_ASAP7_75t_L
-set ::trunk_pitch 60.0              ;# um, rounded so the trunk divides evenly
-set ::trunk_stage_delay 30.0        ;# ps at SS, a buffer with its pitch of M5
-set ::trunk_bank_stages 2
+set ::trunk_pitch 130.0             ;# um, rounded so the trunk divides evenly
+set ::trunk_stage_delay 60.0        ;# ps at SS, a buffer with its pitch of M5
+set ::trunk_bank_stages 1
 set ::trunk_cluster_size 20         ;# sinks a leaf buffer takes, for the first estimate of a tree
 set ::trunk_trim_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 
@@ -381,10 +383,8 @@ proc trunk_target {group insertion} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc trunk_group_miss {group pins insertion {estimate 1}} {
-    if {$estimate} {
-        estimate_parasitics -placement
-    }
+proc trunk_group_miss {group pins insertion} {
+    estimate_parasitics -placement
     return [expr {[trunk_mean_arrival $pins] - [trunk_target $group $insertion]}]
 }
 
@@ -441,32 +441,25 @@ proc clock_trunk_balance {} {
             puts [format "clock_trunk: %s %+d stages, %+.1f ps from its banks" $group $change $miss]
         }
 
-        # Resize a step at a time, while that brings the group nearer its banks
-        for {set step 0} {$step < 12 && abs($miss) > 3.0} {incr step} {
-            set best_change {}
-            set best_miss $miss
-            foreach buffer [trunk_string_buffers $group] {
-                set master [[$buffer getMaster] getName]
-                set index [lsearch $::trunk_trim_sizes [regsub {_ASAP7_75t_L$} $master ""]]
-                foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
-                    if {$index < 0 || $other < 0 || $other >= [llength $::trunk_trim_sizes]} {
-                        continue
-                    }
-                    $buffer swapMaster [[ord::get_db] findMaster "[lindex $::trunk_trim_sizes $other]_ASAP7_75t_L"]
-                    set trial [trunk_group_miss $group $pins $insertion 0]
-                    if {abs($trial) < abs($best_miss)} {
-                        set best_miss $trial
-                        set best_change [list $buffer "[lindex $::trunk_trim_sizes $other]_ASAP7_75t_L"]
-                    }
-                    $buffer swapMaster [[ord::get_db] findMaster $master]
-                }
+        # The buffer that drives the tree takes the size that leaves the group nearest its banks.
+        # Parasitics are estimated again for each size, because timing after a swap alone drifted
+        # by about 2 ps a trial.
+        set last [lindex [trunk_string_buffers $group] end]
+        set best_master [[$last getMaster] getName]
+        foreach size $::trunk_trim_sizes {
+            set master [[ord::get_db] findMaster "${size}_ASAP7_75t_L"]
+            if {$master eq "NULL"} {
+                trunk_error "no master ${size}_ASAP7_75t_L"
             }
-            if {$best_change eq {}} {
-                break
+            $last swapMaster $master
+            set trial [trunk_group_miss $group $pins $insertion]
+            if {abs($trial) < abs($miss)} {
+                set miss $trial
+                set best_master [$master getName]
             }
-            [lindex $best_change 0] swapMaster [[ord::get_db] findMaster [lindex $best_change 1]]
-            set miss $best_miss
         }
+        $last swapMaster [[ord::get_db] findMaster $best_master]
+        set miss [trunk_group_miss $group $pins $insertion]
         puts [format "clock_trunk: %s balanced with %d stages, %+.1f ps from its banks" \
             $group [llength [trunk_string_buffers $group]] $miss]
         if {$group eq "tap"} {

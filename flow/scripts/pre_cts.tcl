@@ -21,3 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM and [llength $::bank_clock_pins] bank clock pins set aside"
+
+# CLOCK TRUNK
+# At the top a trunk drawn by hand carries clk to the banks and to the top's register groups, and the
+# tree builder grows trees only below the group nets
+if {[llength $::bank_clock_pins]} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+    set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $::trunk_root_nets]
+}
