@@ -349,8 +349,8 @@ TAP
 The TAP follows IEEE 1149.1 and has no TRST. Five rising edges of TCK with TMS
 high reach Test-Logic-Reset from any state. TDO is driven from a register that
 changes on the falling edge of TCK. It is 0 outside Shift-IR and Shift-DR and
-is not tri-stated. Each data register shifts from TDI toward TDO with bit 0
-leaving first.
+is not tri-stated. The instruction register and each data register shift from
+TDI toward TDO with bit 0 leaving first.
 
 The instruction register has 4 bits. Capture-IR loads ``4'b0001``, and
 Test-Logic-Reset selects IDCODE.
@@ -379,6 +379,28 @@ Test-Logic-Reset selects IDCODE.
      - ``4'b1111`` and every other code
      - 1
      - captures 0
+
+The IDCODE value holds these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - value
+   * - [31:28]
+     - version
+     - ``4'h1``
+   * - [27:12]
+     - part number
+     - ``16'hE5A0``
+   * - [11:1]
+     - manufacturer identity
+     - ``11'h000``, which is no JEDEC code
+   * - [0]
+     - fixed
+     - 1, as 1149.1 requires
 
 BIST_CTRL:
 

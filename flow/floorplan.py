@@ -206,15 +206,16 @@ def top_tcl(outline):
         "}",
         "",
         "",
-        "# BANKS",
-        "# Global placement dropped port buffers on the banks, which legalization then carried up to",
-        "# 100 um, so no cell may be placed over a bank",
-        "foreach inst [$block getInsts] {",
-        f"    if {{[[$inst getMaster] getName] ne \"{BANK_MASTER}\"}} continue",
-        "    set box [$inst getBBox]",
-        "    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]",
-        "}",
-        "",
+        f"# Spine from {spine[1]:.3f} to {spine[3]:.3f} um, west column {outline['west_column']:.3f} um wide",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def regions_tcl(outline):
+    spine = outline["spine"]
+    lines = [
+        "set block [ord::get_db_block]",
+        "set dbu [$block getDbUnitsPerMicron]",
         "# COLUMN REGIONS",
         "# Each column's aligners feed the two banks of their own column, but the placer drew the third",
         "# column's toward its broadcast inputs in the west, so each column's aligners are bound to the",
@@ -238,7 +239,23 @@ def top_tcl(outline):
         "    puts \"floorplan: $members cells of column $column's aligners bound to x $x1 to $x2\"",
         "}",
         "",
-        f"# Spine from {spine[1]:.3f} to {spine[3]:.3f} um, west column {outline['west_column']:.3f} um wide",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def blockages_tcl():
+    # The macro placer counts a blockage over a macro as area lost twice, and then finds that the
+    # cells do not fit, so these go in after it
+    lines = [
+        "# BANKS",
+        "# Global placement dropped port buffers on the banks, which legalization then carried up to",
+        "# 100 um, so no cell may be placed over a bank",
+        "set block [ord::get_db_block]",
+        "foreach inst [$block getInsts] {",
+        f"    if {{[[$inst getMaster] getName] ne \"{BANK_MASTER}\"}} continue",
+        "    set box [$inst getBBox]",
+        "    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]",
+        "}",
     ]
     return "\n".join(lines) + "\n"
 
@@ -319,6 +336,9 @@ def main():
             parser.error("the top needs --bank-lef")
         outline = top_outline(args.bank_lef)
         macros, pins = top_tcl(outline), pins_tcl(args.level, outline["die"])
+        (args.out / "blockages.tcl").parent.mkdir(parents=True, exist_ok=True)
+        (args.out / "blockages.tcl").write_text(blockages_tcl())
+        (args.out / "regions.tcl").write_text(regions_tcl(outline))
         die = outline["die"]
         summary = (f"elorn_esu: die {die[2]:.3f} x {die[3]:.3f} um, west column {outline['west_column']:.3f} um, "
                    f"spine {outline['spine'][3] - outline['spine'][1]:.3f} um")

@@ -38,6 +38,7 @@ export ABC_AREA = 0
 # The outline, the bank slots, the channels and the pin edges come from flow/floorplan.py
 include $(FLOORPLAN_DIR)/area.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOORPLAN_DIR)/blockages.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 # Rows stop 3 um short of a bank's side, so the 6 um channels and the 3 um east margin get no row
 export MACRO_ROWS_HALO_X = 3.0
@@ -50,6 +51,10 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
+
+# Each column's aligners are bound to the spine over their column once the first placement has
+# spread them (regions set from the start made global placement diverge, GPL-0305)
+export ESU_REGIONS_TCL ?= $(FLOORPLAN_DIR)/regions.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/scripts/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl

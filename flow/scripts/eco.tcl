@@ -4,6 +4,7 @@
 # first version let legalization move neighbours whose wires were kept: detailed routing then found
 # 2,659 nets with pins off their wires ("pin not visited") and crashed in its connectivity check of
 # scan_en (signal 11).
+define_corners slow fast
 foreach library $::env(ECO_SLOW_LIBS) {
     read_liberty -corner slow $library
 }
@@ -27,14 +28,19 @@ proc eco_extract {} {
 }
 eco_extract
 
+# Sign-off reads a few picoseconds apart from the flow's constraints, so the stage repairs anything
+# within these margins (ps)
+set ::eco_setup_margin 10.0
+set ::eco_hold_margin 5.0
+
 proc eco_status {label} {
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
     puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-        $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
-    return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+        $label $setup $hold $slews $caps]
+    return [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $slews > 0 || $caps > 0}]
 }
 
 if {![eco_status before]} {
@@ -57,8 +63,8 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
 
 set changed {}
 foreach inst [$block getInsts] {

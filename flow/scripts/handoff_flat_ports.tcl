@@ -27,9 +27,18 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 
+# CONSTRAINTS
+# As for the timing model: the view mode, propagated clocks from a source latency of 0, and no
+# derates. Uncertainty and CRPR do not enter the arcs.
+set ::esu_mode view
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+unset_timing_derate
+
 # PARASITICS
+# After the SDC, because a load set later is timed wrongly until the SPEF is read again
 read_spef $::env(HANDOFF_SPEF)
-set partitions {}
 if {$::env(HANDOFF_PARTITION) ne ""} {
     set partitions [get_cells -filter "ref_name == $::env(HANDOFF_PARTITION)" *]
     if {![llength $partitions]} {
@@ -40,33 +49,28 @@ if {$::env(HANDOFF_PARTITION) ne ""} {
     }
 }
 
-# CONSTRAINTS
-# As for the timing model: the view mode, propagated clocks from a source latency of 0, and no
-# derates. Uncertainty and CRPR do not enter the arcs, and every input starts at time 0.
-set ::esu_mode view
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-unset_timing_derate
-
+# PORTS
+# Arcs of the model hang on the clock's port, so each clock is named by its source
 set clock_ports {}
+set clock_port {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
+        dict set clock_port [get_name $clock] [get_full_name $source]
     }
 }
 set inputs [lmap port [all_inputs] {
     if {[get_full_name $port] in $clock_ports} continue
     set port
 }]
-set_input_delay 0 $inputs
 
 set out [open $::env(HANDOFF_OUT) w]
-puts $out "# kind\tport\tcheck\tclock\tedge\tps\tendpoint"
+puts $out "# kind\tport\tcheck\trelated_pin\tedge\tps\tendpoint"
 
 # INPUTS
 # Setup: data delay less the capture clock's latency plus the check. Hold: latency less data delay
-# plus the check. The largest over the endpoints of each clock edge, as the model keeps.
+# plus the check. The largest over the endpoints of each clock edge, as the model keeps. The data
+# delay counts from the port, so the SDC's input delay drops out.
 foreach port $inputs {
     set name [get_full_name $port]
     set worst {}
@@ -74,7 +78,7 @@ foreach port $inputs {
                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set clock [$end target_clk]
         if {$clock eq "NULL"} continue
-        set data [$end data_arrival_time]
+        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
         set latency [$end target_clk_delay]
         if {[$end min_max] eq "max"} {
             set check setup
@@ -83,7 +87,8 @@ foreach port $inputs {
             set check hold
             set margin [expr {$latency - $data + [$end margin]}]
         }
-        set key [list $check [get_name $clock] [$end target_clk_edge]]
+        set edge [string map {^ rise v fall} [[$end target_clk_edge] transition]]
+        set key [list $check [get_name $clock] $edge]
         if {![dict exists $worst $key] || [lindex [dict get $worst $key] 0] < $margin} {
             dict set worst $key [list $margin [get_full_name [$end pin]]]
         }
@@ -91,7 +96,7 @@ foreach port $inputs {
     dict for {key value} $worst {
         lassign $key check clock edge
         lassign $value margin endpoint
-        puts $out [join [list input $name $check $clock [string map {^ rise v fall} $edge] [ps $margin] $endpoint] \t]
+        puts $out [join [list input $name $check [dict get $clock_port $clock] $edge [ps $margin] $endpoint] \t]
     }
 }
 
@@ -99,6 +104,7 @@ foreach port $inputs {
 # The latest arrival at the pin after each clock edge, counted from the edge at the clock's source
 sta::find_timing
 set clocks [lmap clock [all_clocks] {get_name $clock}]
+set input_names [lmap port [all_inputs] {get_full_name $port}]
 foreach port [all_outputs] {
     set name [get_full_name $port]
     set vertex [lindex [[sta::find_pin $name] vertices] 0]
@@ -109,6 +115,7 @@ foreach port [all_outputs] {
             set path [$paths next]
             if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
             if {$clock ni $clocks} continue
+            if {[get_full_name [[$path start_path] pin]] in $input_names} continue
             set edge [expr {$mark eq "^" ? "rise" : "fall"}]
             set arrival [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
             set key [list $clock $edge]
@@ -120,7 +127,7 @@ foreach port [all_outputs] {
     }
     dict for {key arrival} $latest {
         lassign $key clock edge
-        puts $out [join [list output $name clock_to_output $clock $edge [ps $arrival] -] \t]
+        puts $out [join [list output $name clock_to_output [dict get $clock_port $clock] $edge [ps $arrival] -] \t]
     }
 }
 
@@ -149,10 +156,8 @@ foreach clock [all_clocks] {
         }
     }
     if {![llength $late]} continue
-    set source [lindex [get_property $clock sources] 0]
-    puts $out [join [list clock [get_full_name $source] min_clock_tree_path [get_name $clock] rise \
-                         [ps [tcl::mathfunc::min {*}$early]] -] \t]
-    puts $out [join [list clock [get_full_name $source] max_clock_tree_path [get_name $clock] rise \
-                         [ps [tcl::mathfunc::max {*}$late]] -] \t]
+    set source [dict get $clock_port [get_name $clock]]
+    puts $out [join [list clock $source min_clock_tree_path $source rise [ps [tcl::mathfunc::min {*}$early]] -] \t]
+    puts $out [join [list clock $source max_clock_tree_path $source rise [ps [tcl::mathfunc::max {*}$late]] -] \t]
 }
 close $out

@@ -21,13 +21,21 @@ proc handoff::word {value} {
     return "@[join [lsort -unique $objects] |]"
 }
 
-proc handoff::note {command frame arguments} {
-    set where -
-    if {[dict exists $frame file] && [dict exists $frame line]} {
-        set where "[dict get $frame file]:[dict get $frame line]"
+# The frame of the SDC line that called the command: the nearest sourced one that starts with it
+proc handoff::caller {command} {
+    for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
+        set frame [info frame $level]
+        if {[dict get $frame type] ne "source"} continue
+        if {[lindex [split [string trim [dict get $frame cmd]]] 0] eq $command} {
+            return "[dict get $frame file]:[dict get $frame line]"
+        }
     }
+    return -
+}
+
+proc handoff::note {command arguments} {
     set words [lmap word $arguments {handoff::word $word}]
-    puts $::handoff::record [join [list $command $where {*}$words] \t]
+    puts $::handoff::record [join [list $command [handoff::caller $command] {*}$words] \t]
 }
 
 # OpenSTA reads each frame's command as a list to name the SDC line in its messages, so every line
@@ -38,7 +46,7 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
     if {[info commands ::$command] eq ""} continue
     rename ::$command ::handoff::original_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-        handoff::note COMMAND [info frame -1] $args
+        handoff::note COMMAND $args
         set call [linsert $args 0 ::handoff::original_COMMAND]
         uplevel 1 $call
     }]
