@@ -158,13 +158,8 @@ def top_outline(bank_lef):
     for low, high in ((core[1], core[1] + bank_height), (core[3] - bank_height, core[3])):
         channels += [(banks[column][0] + bank_width, low, banks[column + 1][0], high) for column in (0, 1)]
         channels.append((banks[2][0] + bank_width, low, core[2], high))
-    # Each column's aligner region spans its banks and half of each neighbouring channel
-    column_spans = {}
-    for column in range(3):
-        x = banks[column][0]
-        column_spans[column] = (x - BANK_CHANNEL / 2, x + bank_width + BANK_CHANNEL / 2)
     return {"die": die, "core": core, "bank": (bank_width, bank_height), "banks": banks,
-            "west_column": west_column, "spine": spine, "channels": channels, "column_spans": column_spans}
+            "west_column": west_column, "spine": spine, "channels": channels}
 
 
 def top_tcl(outline):
@@ -207,38 +202,6 @@ def top_tcl(outline):
         "",
         "",
         f"# Spine from {spine[1]:.3f} to {spine[3]:.3f} um, west column {outline['west_column']:.3f} um wide",
-    ]
-    return "\n".join(lines) + "\n"
-
-
-def regions_tcl(outline):
-    spine = outline["spine"]
-    lines = [
-        "set block [ord::get_db_block]",
-        "set dbu [$block getDbUnitsPerMicron]",
-        "# COLUMN REGIONS",
-        "# Each column's aligners feed the two banks of their own column, but the placer drew the third",
-        "# column's toward its broadcast inputs in the west, so each column's aligners are bound to the",
-        "# spine above their column",
-        f"foreach {{column x1 x2}} {{{' '.join('%d %.3f %.3f' % (column, *span) for column, span in outline['column_spans'].items())}}} {{",
-        "    set prefix \"u_front_end/g_column\\[$column\\].u_align_column/\"",
-        "    set region [odb::dbRegion_create $block aligners_$column]",
-        "    $region setRegionType INCLUSIVE",
-        f"    odb::dbBox_create $region [expr {{round($x1 * $dbu)}}] [expr {{round({spine[1]:.3f} * $dbu)}}] [expr {{round($x2 * $dbu)}}] [expr {{round({spine[3]:.3f} * $dbu)}}]",
-        "    set group [odb::dbGroup_create $region aligners_$column]",
-        "    set members 0",
-        "    foreach inst [$block getInsts] {",
-        "        if {[string first $prefix [regsub -all {\\\\} [$inst getName] {}]] == 0} {",
-        "            $group addInst $inst",
-        "            incr members",
-        "        }",
-        "    }",
-        "    if {$members == 0} {",
-        "        error \"floorplan: no cell of column $column's aligners under $prefix\"",
-        "    }",
-        "    puts \"floorplan: $members cells of column $column's aligners bound to x $x1 to $x2\"",
-        "}",
-        "",
     ]
     return "\n".join(lines) + "\n"
 
@@ -338,7 +301,6 @@ def main():
         macros, pins = top_tcl(outline), pins_tcl(args.level, outline["die"])
         (args.out / "blockages.tcl").parent.mkdir(parents=True, exist_ok=True)
         (args.out / "blockages.tcl").write_text(blockages_tcl())
-        (args.out / "regions.tcl").write_text(regions_tcl(outline))
         die = outline["die"]
         summary = (f"elorn_esu: die {die[2]:.3f} x {die[3]:.3f} um, west column {outline['west_column']:.3f} um, "
                    f"spine {outline['spine'][3] - outline['spine'][1]:.3f} um")

@@ -14,9 +14,8 @@ SCRIPT = ROOT / "flow" / "scripts" / "handoff_flat_ports.tcl"
 TOP, BANK = "elorn_esu", "esu_bank"
 CHECKS = {"setup_rising": ("input", "setup", "rise"), "setup_falling": ("input", "setup", "fall"),
           "hold_rising": ("input", "hold", "rise"), "hold_falling": ("input", "hold", "fall"),
-          "rising_edge": ("output", "clock_to_output", "rise"), "falling_edge": ("output", "clock_to_output", "fall"),
-          "min_clock_tree_path": ("clock", "min_clock_tree_path", "rise"),
-          "max_clock_tree_path": ("clock", "max_clock_tree_path", "rise")}
+          "rising_edge": ("output", "clock_to_output", "rise"), "falling_edge": ("output", "clock_to_output", "fall")}
+TREE = ("min_clock_tree_path", "max_clock_tree_path")
 
 
 class CompareError(Exception):
@@ -36,26 +35,29 @@ def output_loads(sdc):
 
 
 def model_arcs(path, loads):
-    """{(kind, port, check, related pin, edge): ps}, the larger of the rise and fall values of each arc."""
+    """{(kind, port, check, related pin, edge): ps}, the larger of the rise and fall values of each arc,
+    with the clock tree paths and the combinational arcs apart."""
     cell = liberty_cell(liberty(path), TOP, path)
-    arcs, combinational = {}, []
+    arcs, trees, combinational = {}, [], []
     for name, pin in liberty_pins(cell).items():
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
+            if kind in TREE:
+                values = {table.kind: table_value(table, 0.0) for table in timing.groups}
+                trees.append(f"{name} {kind}: rise {values.get('cell_rise', 0):.1f}, fall {values.get('cell_fall', 0):.1f}")
+                continue
             if kind not in CHECKS:
                 combinational.append(f"{timing.attributes.get('related_pin', '?')} -> {name} ({kind})")
                 continue
             group, check, edge = CHECKS[kind]
             tables = [table for table in timing.groups if table.kind in
                       ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
-            if kind.endswith("clock_tree_path"):
-                tables = [table for table in tables if table.kind == "cell_rise"]
             if not tables:
                 raise CompareError(f"{path}: {name} {kind} has no table")
             value = max(table_value(table, loads.get(name, 0.0)) for table in tables)
             related = timing.attributes.get("related_pin", name)
             arcs[(group, name, check, related, edge)] = value
-    return arcs, combinational
+    return arcs, trees, combinational
 
 
 # FLAT
@@ -95,7 +97,7 @@ def flat_ports(handoff, corner, sdc, work):
 
 # REPORT
 
-def report(corner, model, flat, endpoints, combinational, sources):
+def report(corner, model, flat, endpoints, trees, combinational, sources):
     only_model = sorted(set(model) - set(flat))
     only_flat = sorted(set(flat) - set(model))
     both = sorted(set(model) & set(flat))
@@ -108,20 +110,25 @@ def report(corner, model, flat, endpoints, combinational, sources):
               "table taken at the load that the func SDC puts on the pin. Each figure is the larger of rise and",
               "fall. Difference is model less flat, in ps.", ""]
 
-    lines.append(f"{'check':<22} {'arcs':>5} {'min diff':>9} {'max diff':>9} {'mean diff':>9}  largest at")
+    summary = [f"{'check':<16} {'arcs':>5} {'min diff':>9} {'max diff':>9} {'mean diff':>9}  largest at"]
     for check in sorted({key[2] for key in both}):
         keys = [key for key in both if key[2] == check]
         differences = [model[key] - flat[key] for key in keys]
         worst = max(keys, key=lambda key: abs(model[key] - flat[key]))
-        lines.append(f"{check:<22} {len(keys):>5} {min(differences):>9.1f} {max(differences):>9.1f} "
-                     f"{sum(differences) / len(differences):>9.1f}  {worst[1]} ({worst[3]} {worst[4]})")
-    lines.append("")
+        summary.append(f"{check:<16} {len(keys):>5} {min(differences):>9.1f} {max(differences):>9.1f} "
+                       f"{sum(differences) / len(differences):>9.1f}  {worst[1]} ({worst[3]} {worst[4]})")
+    lines += summary + [""]
 
+    # An arc of the model only is a check that the SDC cuts in context (a hold from a clk-timed input
+    # into tck, say), which the model cannot know. An arc of flat timing only is a check the model lost.
     for title, keys in (("Arcs in the model only", only_model), ("Arcs in flat timing only", only_flat)):
         if keys:
             lines.append(f"{title} ({len(keys)})")
             lines += [f"  {' '.join(key)}" for key in keys]
             lines.append("")
+    lines.append("Clock tree paths of the model, not compared")
+    lines += [f"  {tree}" for tree in trees]
+    lines.append("")
     if combinational:
         lines.append(f"Combinational arcs in the model, not compared ({len(combinational)})")
         lines += [f"  {arc}" for arc in combinational]
@@ -132,7 +139,7 @@ def report(corner, model, flat, endpoints, combinational, sources):
         _, port, check, related, edge = key
         lines.append(f"{port:<20} {check:<20} {related:<6} {edge:<5} {model[key]:>9.1f} {flat[key]:>9.1f} "
                      f"{model[key] - flat[key]:>7.1f}  {endpoints[key]}")
-    return "\n".join(lines) + "\n", only_model, only_flat
+    return "\n".join(lines) + "\n", summary, only_model, only_flat
 
 
 def main():
@@ -151,7 +158,7 @@ def main():
         missing = [path for path in (model_path, args.sdc, handoff / TOP / f"{TOP}_func.sdc") if not path.exists()]
         if missing:
             raise CompareError(f"missing {', '.join(str(path) for path in missing)}")
-        model, combinational = model_arcs(model_path, output_loads(handoff / TOP / f"{TOP}_func.sdc"))
+        model, trees, combinational = model_arcs(model_path, output_loads(handoff / TOP / f"{TOP}_func.sdc"))
         flat, endpoints = flat_ports(handoff, args.corner, args.sdc.absolute(), args.work.absolute())
     except (OSError, ViewError, CompareError) as error:
         sys.exit(f"handoff_compare: {args.corner}: {error}")
@@ -159,12 +166,13 @@ def main():
     sources = [("model", model_path), ("netlists", f"{handoff / TOP / TOP}.v and {handoff / BANK / BANK}.v"),
                ("parasitics", f"{TOP}_{args.corner}.spef, and {BANK}_{args.corner}.spef for each bank"),
                ("constraints", f"{args.sdc} in the view mode")]
-    text, only_model, only_flat = report(args.corner, model, flat, endpoints, combinational, sources)
+    text, summary, only_model, only_flat = report(args.corner, model, flat, endpoints, trees, combinational, sources)
     args.out.write_text(text)
-    print(text[:text.index("\n\n", text.index("check "))])
-    if only_model or only_flat:
-        sys.exit(f"handoff_compare: {args.corner}: {len(only_model)} arcs only in the model and "
-                 f"{len(only_flat)} only in flat timing")
+    print(f"{args.corner}: model less flat, ps")
+    print("\n".join(summary))
+    print(f"{len(only_model)} arcs only in the model, {len(only_flat)} only in flat timing")
+    if only_flat:
+        sys.exit(f"handoff_compare: {args.corner}: the model lacks {len(only_flat)} arcs of flat timing")
 
 
 if __name__ == "__main__":

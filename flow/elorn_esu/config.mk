@@ -52,9 +52,10 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
 
-# Each column's aligners are bound to the spine over their column once the first placement has
-# spread them (regions set from the start made global placement diverge, GPL-0305)
-export ESU_REGIONS_TCL ?= $(FLOORPLAN_DIR)/regions.tcl
+# Each column's aligners are moved into the spine over their own column after global placement.
+# Regions for them made global placement diverge (GPL-0305), whether set at the floorplan or
+# after the first placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/column_shift.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/scripts/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl

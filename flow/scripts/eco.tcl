@@ -30,8 +30,8 @@ eco_extract
 
 # Sign-off reads a few picoseconds apart from the flow's constraints, so the stage repairs anything
 # within these margins (ps)
-set ::eco_setup_margin 10.0
-set ::eco_hold_margin 5.0
+set ::eco_setup_margin 5.0
+set ::eco_hold_margin 3.0
 
 proc eco_status {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

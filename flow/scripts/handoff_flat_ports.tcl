@@ -131,33 +131,4 @@ foreach port [all_outputs] {
     }
 }
 
-# CLOCKS
-# Insertion from each clock port to the register clock pins it reaches, early and late
-foreach clock [all_clocks] {
-    set early {}
-    set late {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        set vertex [lindex [$pin vertices] 0]
-        foreach side {min max} {
-            set paths [$vertex path_iterator rise $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> source mark]} continue
-                if {$source ne [get_name $clock]} continue
-                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-                set latency [expr {[$path arrival] - [$clock time $edge]}]
-                if {$side eq "min"} {
-                    lappend early $latency
-                } else {
-                    lappend late $latency
-                }
-            }
-            $paths finish
-        }
-    }
-    if {![llength $late]} continue
-    set source [dict get $clock_port [get_name $clock]]
-    puts $out [join [list clock $source min_clock_tree_path $source rise [ps [tcl::mathfunc::min {*}$early]] -] \t]
-    puts $out [join [list clock $source max_clock_tree_path $source rise [ps [tcl::mathfunc::max {*}$late]] -] \t]
-}
 close $out

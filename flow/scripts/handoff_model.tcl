@@ -12,5 +12,9 @@ set_propagated_clock [all_clocks]
 
 # The integrator's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
-report_checks -path_delay min_max -format end -group_path_count 3
+
+# The model must be written before anything is timed. A report first reduces the output nets'
+# parasitics with the SDC's loads on them, and the model then keeps those loads in every
+# clock-to-output arc as well as adding the integrator's (27 ps on the bank's bist_done at SS).
 write_timing_model -library_name $::env(HANDOFF_LEVEL)_$::env(HANDOFF_CORNER) $::env(HANDOFF_OUT)
+report_checks -path_delay min_max -format end -group_path_count 3

@@ -6,7 +6,3 @@ if {[file exists $::env(SCAN_STITCH_TCL)]} {
     puts "post_global_place_skip_io: no scan stitch script at $::env(SCAN_STITCH_TCL), no chain is stitched"
 }
 
-# COLUMN REGIONS
-if {[info exists ::env(ESU_REGIONS_TCL)] && $::env(ESU_REGIONS_TCL) ne ""} {
-    source $::env(ESU_REGIONS_TCL)
-}
