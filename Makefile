@@ -4,6 +4,7 @@ BUILD := build
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/handoff.mk
 
 BANK_PLACED = $(BANK_RESULTS)/3_place.odb
 TOP_SYNTH = $(TOP_RESULTS)/1_2_yosys.v

@@ -37,6 +37,7 @@ HANDOFF_NLDM_fast = BC
 TOP_CELL_LIBS = $(shell $(TOP_FLOW) -s --no-print-directory print-$(1)_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //')
 HANDOFF_LIBS_esu_bank = $(call BANK_LIBS,$(HANDOFF_ORFS_$(1)))
 HANDOFF_LIBS_elorn_esu = $(call TOP_CELL_LIBS,$(HANDOFF_NLDM_$(1))) $(HANDOFF)/esu_bank/esu_bank_$(1).lib
+HANDOFF_BANK_MODEL_elorn_esu = $(HANDOFF)/esu_bank/esu_bank_%.lib
 HANDOFF_BANK_MODELS_elorn_esu = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/esu_bank/esu_bank_$(corner).lib)
 
 # The bank's abstract is the one the top was built with, and the netlist session writes the top's
@@ -75,7 +76,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HA
 	fi
 
 # One corner a session, as for the bank's views
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef $(HANDOFF_RESULTS_$(1))/6_final.odb $(if $(filter elorn_esu,$(1)),$(HANDOFF)/esu_bank/esu_bank_%.lib)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_BANK_MODEL_$(1))
 	HANDOFF_LIBS="$$(call HANDOFF_LIBS_$(1),$$*)" HANDOFF_ODB=$(HANDOFF_RESULTS_$(1))/6_final.odb \
 	    HANDOFF_SDC=$(HANDOFF_VIEW_SDC_$(1)) HANDOFF_SPEF=$$< HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$* HANDOFF_OUT=$$@.part \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_model.tcl > $(HANDOFF_LOGS)/$(1)_$$*_model.log
@@ -115,20 +116,19 @@ $(HANDOFF_CHECKS)/model_vs_flat_%.txt: $(HANDOFF)/elorn_esu/elorn_esu_%.lib $(HA
         $(HANDOFF)/elorn_esu/elorn_esu_func.sdc
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_compare.py $(HANDOFF) $* --sdc $(HANDOFF_VIEW_SDC_elorn_esu) --work $(HANDOFF_WORK) \
-	    --out $@.part > $(HANDOFF_LOGS)/model_vs_flat_$*.log
+	    --out $@.part > $(HANDOFF_LOGS)/model_vs_flat_$*.log || { cat $(HANDOFF_LOGS)/model_vs_flat_$*.log; exit 1; }
 	mv $@.part $@
 
 $(HANDOFF_CHECKS)/check_handoff.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_$(level)))
 	mkdir -p $(@D)
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > $@.part
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 .PHONY: handoff check-handoff-selftest
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_$(level))) $(HANDOFF_MODEL_CHECKS) \
         $(HANDOFF_CHECKS)/check_handoff.txt
-	@cat $(HANDOFF_CHECKS)/check_handoff.txt
-	@tail -n 3 $(HANDOFF_MODEL_CHECKS)
+	@cat $(HANDOFF_CHECKS)/check_handoff.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_vs_flat_$(corner).log)
 
 # The checker must fail on an abstract that lost a pin: a copy of the bank's views with the LEF
 # pin bist_done deleted
@@ -145,4 +145,4 @@ check-handoff-selftest: $(HANDOFF_VIEWS_esu_bank)
 	! grep -q "PIN bist_done" $(HANDOFF_SELFTEST)/esu_bank/esu_bank.lef
 	if $(PYTHON) scripts/check_handoff.py $(HANDOFF_SELFTEST) --levels esu_bank --quick > $(HANDOFF_SELFTEST)/check.txt; then \
 	    echo "check_handoff.py passed a LEF without bist_done"; exit 1; fi
-	grep "FAIL esu_bank LEF pins" $(HANDOFF_SELFTEST)/check.txt
+	grep "FAIL esu_bank LEF pins: missing 1 of the netlist.s ports (bist_done)" $(HANDOFF_SELFTEST)/check.txt

@@ -11,7 +11,7 @@ from pathlib import Path
 import klayout.db
 
 from flat_timing import liberty_files
-from handoff_sdc_reasons import EXCEPTIONS, key_of, needs_reason, objects_of, split_words
+from handoff_sdc_reasons import EXCEPTIONS, ReasonError, key_of, needs_reason, objects_of, split_words
 from handoff_views import (ViewError, lef_macro, liberty, liberty_cell, liberty_pins, sdc_commands, spef_header,
                            verilog_ports)
 
@@ -25,6 +25,10 @@ DIRECTIONS = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}
 
 # The kit's own Liberty files warn about timing groups from output ports, which is no fault of a view
 KIT_WARNING = re.compile(r"Warning:? ?1212\b|STA-1212")
+
+# The kit's SRAM comes as LEF and Liberty only, so its cell in the GDS is empty and the chip's
+# layout must supply it
+NO_LAYOUT = {"fakeram_256x64"}
 
 
 class Report:
@@ -44,7 +48,7 @@ def compare(found, wanted, what):
         return True, f"{len(found)} {what} match the netlist's ports"
     parts = []
     if missing:
-        parts.append(f"{len(missing)} ports missing ({', '.join(missing[:5])})")
+        parts.append(f"missing {len(missing)} of the netlist's ports ({', '.join(missing[:5])})")
     if extra:
         parts.append(f"{len(extra)} not in the netlist ({', '.join(extra[:5])})")
     return False, "; ".join(parts)
@@ -56,11 +60,12 @@ def check_netlists(report, level, folder):
     ports = verilog_ports(folder / f"{level}.v", level)
     report.item(level, "netlist", bool(ports), f"{len(ports)} port bits")
     powered = verilog_ports(folder / f"{level}_pg.v", level)
-    text = (folder / f"{level}_pg.v").read_text()
-    supplied = all(f".{name}({name})" in text for name in SUPPLIES)
-    ok, detail = compare(powered, ports, "port bits")
-    report.item(level, "netlist with supplies", ok and supplied,
-                detail + ("" if supplied else "; no cell pin tied to VDD and VSS"))
+    supplies = {name: powered.pop(name) for name in SUPPLIES if name in powered}
+    ok, detail = compare(powered, ports, "signal port bits")
+    absent = [name for name in SUPPLIES if supplies.get(name) != "inout"]
+    report.item(level, "netlist with supplies", ok and not absent,
+                detail + (f"; no supply port {', '.join(absent)}, so the chip cannot connect it" if absent
+                          else ", and supply ports VDD and VSS"))
     return ports
 
 
@@ -107,10 +112,13 @@ def check_gds(report, level, folder, size):
     inside = box.left >= -0.001 and box.bottom >= -0.001 and box.right <= size[0] + 0.001 and box.top <= size[1] + 0.001
     used = [layout.cell(index) for index in top.called_cells()]
     empty = sorted(cell.name for cell in used if cell.is_empty())
-    report.item(level, "GDS", inside and not empty,
+    unexpected = [name for name in empty if name not in NO_LAYOUT]
+    report.item(level, "GDS", inside and not unexpected,
                 f"{len(used)} cells under {level}, extent {box.width():.3f} x {box.height():.3f} um"
                 + ("" if inside else f" outside the LEF size {size[0]:g} x {size[1]:g}")
-                + (f"; {len(empty)} cells without shapes ({', '.join(empty[:3])})" if empty else ""))
+                + (f"; {len(unexpected)} cells without shapes ({', '.join(unexpected[:3])})" if unexpected else "")
+                + (f"; {', '.join(sorted(set(empty) & NO_LAYOUT))} empty, the kit has no layout for it"
+                   if set(empty) & NO_LAYOUT else ""))
 
     # The top must carry the very bank that is handed off beside it, and not one of another run
     bank_path = folder.parent / "esu_bank" / "esu_bank.gds"
@@ -130,7 +138,14 @@ def check_liberty(report, level, folder, corner, ports):
     library = liberty(path)
     cell = liberty_cell(library, level, path)
     pins = liberty_pins(cell)
+
+    # write_timing_model makes the level's supply terminals input pins; they must carry no arc
+    supplies = [name for name in SUPPLIES if name in pins and not pins[name].find("timing")]
+    for name in supplies:
+        pins.pop(name)
     ok, detail = compare(pins, ports, "pins")
+    if supplies:
+        detail += f", and {' and '.join(supplies)} as input pins without arcs"
     turned = [name for name, pin in pins.items()
               if name in ports and pin.attributes.get("direction") != ports[name]]
     if turned:
@@ -264,7 +279,7 @@ def main():
             if not args.quick:
                 work.mkdir(parents=True, exist_ok=True)
                 read_back(report, level, folder, work)
-        except (OSError, ValueError, KeyError, ViewError, RuntimeError) as error:
+        except (OSError, ValueError, KeyError, ViewError, ReasonError, RuntimeError) as error:
             report.item(level, "reading", False, str(error))
 
         print(f"\nSizes of {level}")

@@ -65,10 +65,10 @@ def objects_of(word):
         return found
     if head not in GETTERS:
         raise ReasonError(f"cannot read {word}")
-    names = rest.strip()
+    names = rest.strip().replace("\\", "")
     if names.startswith("{") and names.endswith("}"):
         names = names[1:-1]
-    return {f"{GETTERS[head]}:{name.replace(chr(92), '')}" for name in names.split()}
+    return {f"{GETTERS[head]}:{name}" for name in names.split()}
 
 
 def recorded_objects(word):
@@ -119,13 +119,12 @@ def needs_reason(key):
 
 # SOURCE REASONS
 
-def comment_above(lines, number):
-    """The comment block that heads the command on line number, over openers and the exceptions of its group."""
-    line = lines[number - 1]
-    trailing = re.search(r";\s*#\s*(.+)$", line)
+def comment_above(lines, line_number):
+    """The comment block that heads the command on the line, over openers and the exceptions of its group."""
+    trailing = re.search(r";\s*#\s*(.+)$", lines[line_number - 1])
     if trailing:
         return [trailing.group(1).strip()]
-    index = number - 2
+    index = line_number - 2
     while index >= 0:
         text = lines[index].strip()
         if not text:
@@ -135,7 +134,7 @@ def comment_above(lines, number):
             while index >= 0 and lines[index].strip().startswith("#"):
                 block.insert(0, lines[index].strip().lstrip("#").strip())
                 index -= 1
-            if len(block) == 1 and LABEL.match(block[0]):
+            if len(block) == 1 and LABEL.match(block[0]) or not any(block):
                 return []
             return block
         first = text.split()[0]
@@ -147,10 +146,10 @@ def comment_above(lines, number):
 
 def read_record(path):
     records, files = [], {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for record_line, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         if len(fields) < 2:
-            raise ReasonError(f"{path} line {number} has no caller: {line}")
+            raise ReasonError(f"{path} line {record_line} has no caller: {line}")
         command, where, words = fields[0], fields[1], fields[2:]
         key = key_of(command, words, recorded_objects)
         if not needs_reason(key):
@@ -161,7 +160,11 @@ def read_record(path):
             source = Path(match.group(1))
             if source not in files:
                 files[source] = source.read_text().splitlines()
-            reason = comment_above(files[source], int(match.group(2)))
+            line_number = int(match.group(2))
+            lines = files[source]
+            if line_number > len(lines) or command not in lines[line_number - 1]:
+                raise ReasonError(f"line {line_number} of {source} is no {command}; the file changed after the session")
+            reason = comment_above(lines, line_number)
             try:
                 place = f"{source.resolve().relative_to(ROOT)}, line {match.group(2)}"
             except ValueError:

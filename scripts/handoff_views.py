@@ -1,4 +1,3 @@
-"""Readers for the hand-off views: Verilog ports, LEF pins, Liberty groups, SPEF ports and SDC commands."""
 import re
 from pathlib import Path
 

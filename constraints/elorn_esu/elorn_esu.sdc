@@ -18,8 +18,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 switch $::esu_mode {
-    func - mbist {
-        # Functional and BIST modes hold the scan enable low
+    func - mbist - view {
+        # Functional and BIST modes hold the scan enable low, and so does the hand-off timing model
         set_case_analysis 0 [get_ports scan_en]
         # Test mode is off, so the clock mux passes tck
         set_case_analysis 0 [get_ports test_mode]
@@ -56,7 +56,10 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A driver on clk would be counted into every arc of the hand-off timing model, so that has none
+if {$::esu_mode ne "view"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -115,13 +118,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # CROSSINGS
 if {!$test_clock} {
-    # Outside test mode the TAP's first scan flop, the falling-edge TDO flop, is on tck, so the shift
-    # path into its SI pin crosses from clk. scan_en holds every SI pin off in these modes (the
-    # shift mode times the path at the test clock), so it gets one shift period. The synthesized
-    # netlist has no scan flop yet, and so no such path.
-    if {[llength [get_pins -quiet -hierarchical */SI]]} {
-        set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks tck]
-    }
+    # Each scan_in port drives only its bank chain's first flop, through its SI pin, which the
+    # flop ignores while scan_en is low, as it is in func and mbist. The path carries data only in
+    # shift, where the shift mode times it at the test period, so it gets one shift period here.
+    set_max_delay 10000 -from [get_ports scan_in*]
 
     # The start toggle and the macro select leave tck for clk through a synchronizer or as a static
     # value, so one clk period bounds them and hold has no meaning

@@ -52,10 +52,9 @@ export SCAN_SWAP_TCL ?= $(PROJECT)/flow/scripts/scan_swap.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/post_global_place_skip_io.tcl
 
-# Each column's aligners are moved into the spine over their own column after global placement.
-# Regions for them made global placement diverge (GPL-0305), whether set at the floorplan or
-# after the first placement.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/column_shift.tcl
+# The placer is left to place each column's aligners. Regions for them made global placement
+# diverge (GPL-0305), and moving them into their own column after it broke setup by 930 ps (run
+# A6, see runs/closure.rst).
 export POST_RESIZE_TCL = $(PROJECT)/flow/scripts/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/post_detail_place.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/scripts/scan_stitch.tcl

@@ -1,9 +1,10 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs the last setup, hold and slew misses on extracted parasitics and routes only the nets that
-# it changed. Unchanged cells are locked while the new and resized ones are legalized, because a
-# first version let legalization move neighbours whose wires were kept: detailed routing then found
-# 2,659 nets with pins off their wires ("pin not visited") and crashed in its connectivity check of
-# scan_en (signal 11).
+# Repairs the last setup, hold and slew misses on extracted parasitics. Unchanged cells are locked
+# while the new and resized ones are legalized. Detailed routing then runs on every signal net from
+# its guides, the changed nets' guides coming from incremental global routing: run on a routed
+# database with only the changed nets' wires removed, it routed all nets again over their old
+# wires (over 800,000 markers) and crashed in its connectivity check (signal 11), on run B9 and again
+# on run B10.
 define_corners slow fast
 foreach library $::env(ECO_SLOW_LIBS) {
     read_liberty -corner slow $library
@@ -30,7 +31,7 @@ eco_extract
 
 # Sign-off reads a few picoseconds apart from the flow's constraints, so the stage repairs anything
 # within these margins (ps)
-set ::eco_setup_margin 5.0
+set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
 set ::eco_hold_margin 3.0
 
 proc eco_status {label} {
@@ -93,26 +94,18 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# Only nets with a pin on a new or resized cell lose their wires, and global routing then gives
-# them new guides
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
+global_route -end_incremental
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr routed
     }
 }
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -verbose 1
+puts "eco: [llength $changed] cells new or resized, $routed nets routed again from their guides"
+detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,4 +1,3 @@
-# Port timing of the flat netlist, in the terms write_timing_model uses for its arcs
 proc fail {message} {
     puts stderr "handoff_flat_ports.tcl: $message"
     exit 1

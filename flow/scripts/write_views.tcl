@@ -18,8 +18,10 @@ set_propagated_clock [all_clocks]
 
 # The top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
-report_checks -path_delay min_max -format end -group_path_count 3
+# The model is written before any report, which would leave the SDC's output load counted into
+# the output arcs (bist_done at SS read 404 ps for 377)
 write_timing_model -library_name esu_bank_$::env(VIEW_CORNER) $::env(VIEW_DIR)/esu_bank_$::env(VIEW_CORNER).lib
+report_checks -path_delay min_max -format end -group_path_count 3
 if {$::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/esu_bank.lef
 }
