@@ -34,9 +34,10 @@ class Report:
 
     def item(self, name, ok, detail=""):
         key = self.key(name)
-        listed = key in self.pending
-        if listed:
-            self.used.add(key)
+        rows = [row for row in self.pending if fnmatch.fnmatchcase(key, row)]
+        listed = bool(rows)
+        if listed and not ok:
+            self.used.update(rows)
         verdict = "PASS" if ok else ("OPEN" if listed else "FAIL")
         print(f"{verdict} {name}{': ' + detail if detail else ''}")
         self.failed += not ok and not listed
@@ -282,6 +283,8 @@ def follow(iterm_net, accept):
 
 def is_scan_input(iterm):
     master, pin = iterm.getInst().getMaster().getName(), iterm.getMTerm().getName()
+    if iterm.getInst().getMaster().isBlock():
+        return pin.startswith("scan_in")
     return (master.startswith(SCAN_CELLS) and pin == "SI") or (master.startswith(LOCKUP_CELLS) and pin == "D")
 
 
@@ -295,9 +298,16 @@ def trace_chain(block, start):
         if not sinks:
             return cells, hops, ends[0].getName() if ends else None
         inst = sinks[0].getInst()
-        cells.append(inst)
         x, y = inst.getLocation()
         here = (microns(block, x), microns(block, y))
+        if inst.getMaster().isBlock():
+            # A partition's own chain is held by its own check; hops into and out of it are exempt,
+            # since it ends on a lockup latch
+            output = inst.findITerm(sinks[0].getMTerm().getName().replace("scan_in", "scan_out"))
+            previous = (here, True)
+            net = output.getNet() if output else None
+            continue
+        cells.append(inst)
         lockup = inst.getMaster().getName().startswith(LOCKUP_CELLS)
         if previous is not None and not (lockup or previous[1]):
             hops.append(abs(here[0] - previous[0][0]) + abs(here[1] - previous[0][1]))

@@ -1,0 +1,225 @@
+Closure pass: runs B10 and A6
+=============================
+
+The first full pass (runs B9 and A5) left both levels at SIGNOFF FAIL. This pass worked through the
+misses by class and rebuilt both levels once: the bank as run B10 and the top as run A6, on B10's
+views. Runs are named by level and number; the commit of each flow is given where it is first used.
+B10 was built with the flow of a68f9f2, and A6 with the flow of 00bf39c (the trunk of 6b4e6dc with
+130 um stages). Neither run is the clean rebuild from an empty checkout that ``make signoff``
+makes. Both were built stage by stage with the same make targets. A6 took the bank views again
+after the view fix described under Electrical, and its placement and tree ran before the top's
+scan_in bound of 00bf39c, which was added by hand to the tree stage's written SDC before routing.
+
+Bank
+----
+
+B10 gives **SIGNOFF PASS** (28 checks pass, none fails; run with ``--record``)::
+
+    SIGNOFF PASS esu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Bank, B9 against B10
+   :header-rows: 1
+
+   * - figure
+     - B9
+     - B10
+   * - die (um)
+     - 118.098 x 88.020
+     - 126.036 x 93.960 (the locked outline)
+   * - utilization after routing
+     - 60.5%
+     - 51.7%
+   * - cell area (sign-off)
+     - 4,583 um2
+     - 4,436 um2
+   * - setup at SS, func and mbist
+     - -0.5 ps (1 endpoint)
+     - +6.6 ps
+   * - setup at TT / FF
+     - +144 / +188 ps
+     - +70 / +95 ps
+   * - hold at SS / TT / FF
+     - +34.4 / +23.2 / +12.6 ps
+     - +41.5 / +28.8 / +15.8 ps
+   * - worst slew at SS (limit 320 ps)
+     - 365 ps on 20 pins
+     - 270 ps
+   * - hold buffers (``scripts/hold_buffers.py``)
+     - 6,048
+     - 3,745
+   * - insertion at SS / FF (timing views)
+     - 243 ps
+     - 235 / 156 ps
+   * - scan chains, longest hop
+     - 763, 763, 762, 762; 29.6 um
+     - 763, 763, 762, 762; 29.6 um
+   * - DRC deck, routing markers
+     - pass, 0
+     - pass, 0
+
+Ring handoffs
+-------------
+
+The bank's constraints set ``set_output_delay -max 200`` on ``ring_out``, which gives the
+outside 200 ps and the sender 713 ps, while the comment meant the reverse. With the receiver's
+input delay of 250 ps the two banks of one hop were allowed 713 + 663 ps of a 943 ps cycle. On B9
+the sender took 250 ps from its clock to its pin, through an INVx1 driving 13 fF of wire::
+
+    u_pass_stage/ring_out_pass_set$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   65.7  334.4
+    u_pass_stage/_5477_/Y (INVx1_ASAP7_75t_R)                      99.5  434.0   slew 204
+    output450/Y (BUFx2_ASAP7_75t_L)                                 70.5  513.4
+
+The plan's ring section now holds the hop budget (sender 170 ps, wire 40, pin and tap skew 20,
+OCV 40, receiver 643 with setup, uncertainty 30). The bank's SDC sets ``ring_out`` to an output
+delay of 743 ps and ``ring_in`` to an input delay of 270 ps, ``signoff/esu_bank.toml`` has the
+same figures, and ``flow/scripts/post_global_place.tcl`` puts each ring-out register and its
+buffers at its pin after global placement (87 cells moved in B10). No other output of the bank had
+the same mix-up: the digit, BIST and scan_out budgets already gave the outside the figure.
+
+On B10 the sender takes 139 ps from the mean clock arrival to its pin (31 ps under its share),
+and every ring_in path meets the 270 ps input delay. The flat check of every hop is under Flat
+timing below. Design review row T1 records the finding, and rows K7, K8 and K10 its corrections.
+
+Hold
+----
+
+``scripts/hold_buffers.py`` counts hold buffers by the path they sit on: ``scan`` when every load
+is a scan input, ``input`` when the path starts at a port, and ``internal`` for the rest.
+
+.. list-table:: Hold buffers of the bank
+   :header-rows: 1
+
+   * - class
+     - B9
+     - B10
+   * - input (minimum input delay)
+     - 1,610
+     - 1,053
+   * - scan
+     - 4,011
+     - 2,334
+   * - internal
+     - 427
+     - 358
+   * - total
+     - 6,048
+     - 3,745
+
+Two causes were fixed. The spine inputs had a minimum input delay of -50 ps, which asked for delay
+cells on every one of them. The top's registers are clocked with the banks' registers, and their
+clock-to-output and wire take at least 35 ps, so -20 ps keeps 20 ps in hand (plan, clock budget).
+The scan order ignored the clock gates: a hop between flops behind different ICGs crosses two
+branches of the tree. The stitch now counts such a hop 25 um longer, which cut the gate changes
+along the chains from 1,594 to 260 on the same placement, with no hop over 30 um.
+``HOLD_SLACK_MARGIN`` stays at 20 ps: sign-off's hold at FF read 7 ps under the flow's estimate
+in B9, and flat timing reads a bank's inner hold 4 to 6 ps worse than the bank alone.
+
+Electrical
+----------
+
+The bank's slew misses were 20 loads of one 57-load net in the pass stage. ``runs/wire_rc.rst``
+fits per-layer R and C to B9's extraction: the platform's values are within 10% of it, so no
+layer is wrong enough to explain 107 ps. The detailed route of that net has 148 vias on its
+longest path (2.5 kohm) where the estimate has 24, and the estimate's path resistance falls short
+as fanout grows. The flow's own SDC mode now sets ``set_max_fanout 24`` (the sign-off modes set no
+fanout limit), and repair split 155 nets at placement in B10 (911 buffers). The worst slew is 270
+ps.
+
+The top's ``test_mode`` net is held at 0 by case analysis in the flow, and repair leaves a
+constant net alone. ``flow/scripts/test_nets.tcl`` lifts the case analysis, repairs, and sets it
+again, after placement repair (top) and after the tree (both levels).
+
+The bank's timing views were written after a ``report_checks``, which left the SDC's output load
+counted into the output arcs (``bist_done`` read 404 ps at SS, 377 written first). The views of
+B10 were written again with the model first, ahead of A6's routing.
+
+Placement by data flow
+----------------------
+
+In A5 the third column's aligners sat over the second column and the spine over the third column
+held 21 um2 of cells. Two ways of binding each column's aligners to its own stretch of spine were
+tried on A6's placement:
+
+- Inclusive regions (``odb::dbRegion_create``, one group for each column's aligners) made global
+  placement diverge, both when set at the floorplan and when set after the first placement::
+
+      [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+- Moving each aligner cell that lands outside its column into it after global placement
+  (``flow/scripts/column_shift.tcl``, 8,881 of 25,686 cells moved) gave the intended spread, but
+  setup at the tree read -933 ps. The aligner's logic follows the spine broadcast in the same
+  cycle, and the broadcast then crosses the die first::
+
+      u_front_end/u_transport/second_lanes[90]$_DFF_P_/QN                  73.0   73.0
+      u_front_end/wire18860/Y (BUFx16f_ASAP7_75t_R)                        42.3  145.6
+      u_front_end/place14982/Y (BUFx3_ASAP7_75t_R)                         94.9  240.5
+      u_front_end/wire18761/Y (BUFx12f_ASAP7_75t_R)                        47.3  287.8
+      u_front_end/wire18760/Y (BUFx12f_ASAP7_75t_R)                        74.6  362.4
+      u_front_end/g_column[2].u_align_column/wire18759/Y (BUFx12f_ASAP7_75t_R) 75.4 437.8
+      u_front_end/g_column[2].u_align_column/place14977/Y (BUFx3_ASAP7_75t_R) 116.1 553.9
+      ...
+
+.. list-table:: Cell area over the spine by column (um2, ``scripts/spine_area.py``)
+   :header-rows: 1
+
+   * - region
+     - A5, placer's own
+     - A6 trial, aligners moved
+   * - west column
+     - 3,490
+     - 3,871
+   * - spine over column 0
+     - 2,662 (column 2's aligners 208)
+     - 2,081 (11)
+   * - spine over column 1
+     - 1,912 (column 2's aligners 858)
+     - 1,426 (167)
+   * - spine over column 2
+     - 21
+     - 1,240 (column 2's aligners 1,171)
+
+Binding the aligners to their columns needs a register between the broadcast and the aligner
+logic, which is an RTL change past the freeze, and this report is its reason. It was not made in
+this pass. A6 therefore leaves the aligners to the placer, as A5 did, and keeps the blockages over
+the banks that now replace the 100 um legalization allowance (``-max_displacement`` is gone). The
+blockages are created after the macro placer, which counted them twice otherwise::
+
+    [ERROR MPL-0065] The movable cells do not fit in the macro placement area.
+
+ECO stage
+---------
+
+``flow/scripts/eco.tcl`` is the stage between routing and the finish (``make bank-eco``,
+``make top-eco``, and ``make layout`` runs both). It extracts, repairs setup, hold and slew on the
+extracted parasitics within 5 and 3 ps, legalizes only new and resized cells with every other
+cell locked, and routes again.
+
+The first attempt (on B9) and a second one on B10 both crashed the detailed router::
+
+    Error: checkConnectivity break, net scan_en
+    Command terminated by signal 11
+
+The cause is not the scan enable. The database keeps the guides of every net (33,691 of 33,696
+on B10's ``5_3_fillcell.odb``), and detailed routing takes all of them: with only the changed
+nets' wires removed, it routed every net again over its own old wires (507,347 markers after the
+first pass at 50%, 807,201 at 60%) and broke on nets that had not changed. In B9 legalization had
+also moved neighbours of the new cells, which the locking now prevents. The stage now removes the
+wires of every signal net and routes them all from their guides, the changed nets' guides coming
+from incremental global routing. That run on B10 (forced with a 10 ps margin, 2 cells resized) is
+recorded below.
+
+The forced run on a copy of B10 resized 2 cells, removed the wires of 33,689 nets and routed
+them from their guides. It had no connectivity error and converged: 68 markers after the third
+iteration, 9 after the fifth and sixth, and 3 at 80% of the seventh, when the 50-minute time limit
+of the trial (4 threads) stopped it. So the stage has not yet completed a repair on a routed
+level, and it costs a full detailed route (B10's own took 29 minutes on 8 threads). Neither B10
+nor A6 needed it: on B10 the stage's own check reads setup +9.0 ps and hold +16.7 ps on the flow's
+constraints, above its margins, and writes the database unchanged.
+
+Not done in this pass
+---------------------
+
+- The clean rebuild: ``make signoff`` has not run from an empty checkout.
+- The bank's insertion was not lowered below 235 ps at SS. Larger sink clusters for the tree
+  builder (40 sinks and 100 um, 30 and 60 um) gave the same tree, because each ICG's 125 flops
+  spread over about 50 um and the builder stops its H-tree at 15 sinks a region.
