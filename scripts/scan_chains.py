@@ -289,7 +289,8 @@ def judge_chain(report, name, elements, level):
             longest = max(longest, length)
             if length > HOP_LIMIT:
                 long_hops.append(f"{before['instance']} -> {after['instance']} {length:.1f} um")
-        if "latch" not in (before["kind"], after["kind"]):
+        # A partition's chain ends on its own lockup latch, which serves the crossing after it
+        if "latch" not in (before["kind"], after["kind"]) and not inner_latch(before, -1):
             if after["kind"] == "partition":
                 missing_lockups.append(f"into {after['instance']}")
             if before["kind"] == "partition" and not hop_exempt(before, after):

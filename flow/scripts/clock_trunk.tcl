@@ -34,7 +34,7 @@ proc trunk_stage {name from x y} {
         trunk_error "no master $::trunk_buffer"
     }
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $net

@@ -31,3 +31,20 @@ foreach {name type} {VDD POWER VSS GROUND} {
     }
     puts "pre_final_report: port $name with $pins pins on M9"
 }
+
+# NET NAMES
+# A net that shares its name with an instance makes the written Verilog unreadable (Yosys: "Cannot
+# add cell ... because a signal with the same name was already created"), as the first clock trunk
+# named its nets after their buffers
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new "${name}_net"
+    while {[$block findNet $new] ne "NULL"} {
+        append new _
+    }
+    $net rename $new
+    incr renamed
+}
+puts "pre_final_report: $renamed nets renamed apart from instances"

@@ -162,11 +162,26 @@ while {[gets $handle line] >= 0} {
             set chain $name
         }
         in {
-            # The chain starts behind the port's input buffer once placement has added one
+            # The chain starts behind the port's input buffer. Port buffering skips a port that
+            # reaches only a bank, so the stitch gives such a port a buffer of its own (19 top scan
+            # inputs had none in run A6).
             set previous [scan_port_net $block $name]
             set loads [lsearch -all -inline -not [lmap iterm [$previous getITerms] {expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : ""}}] {}]
             if {[llength $loads] == 1 && [string match "input*" [[lindex $loads 0] getName]]} {
                 set previous [[[lindex $loads 0] findITerm Y] getNet]
+            } elseif {$level eq "elorn_esu"} {
+                set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "input_scan_$chain"]
+                set output [odb::dbNet_create $block "input_scan_${chain}_net"]
+                foreach iterm [$previous getITerms] {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                [$buffer findITerm A] connect $previous
+                [$buffer findITerm Y] connect $output
+                lassign [scan_pin_xy $block $name [list 2.0 2.0]] x y
+                $buffer setLocation [expr {round($x * $dbu)}] [expr {round(max($y, 2.0) * $dbu)}]
+                $buffer setPlacementStatus PLACED
+                set previous $output
             }
         }
         flop {
