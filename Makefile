@@ -85,5 +85,5 @@ own-checks:
 	exit $$status
 
 signoff: layout
-	$(MAKE) -k signoff-bank signoff-top own-checks; status=$$?; \
+	$(MAKE) -k signoff-bank signoff-top own-checks handoff; status=$$?; \
 	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status

@@ -297,9 +297,7 @@ def judge_chain(report, name, elements, level):
                 missing_lockups.append(f"out of {before['instance']}")
             if before["_branch"] != after["_branch"]:
                 missing_lockups.append(f"{before['_branch']} to {after['_branch']} at {after['instance']}")
-        # A falling-edge flop behind a lockup latch, which opens on the falling edge, is a full stage
-        behind_latch = before["kind"] == "latch" or inner_latch(before, -1)
-        if after["cell"].startswith(FALLING) and not before["cell"].startswith(FALLING) and not behind_latch:
+        if after["cell"].startswith(FALLING) and not before["cell"].startswith(FALLING):
             late_falling.append(after["instance"])
     if level == "esu_bank" and elements and elements[-1]["kind"] != "latch":
         missing_lockups.append(f"out of the partition after {elements[-1]['instance']}")
