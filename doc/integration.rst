@@ -15,6 +15,16 @@ first hand-off run on them (H1). The top's layout predates the last RTL change
 and will be rebuilt, so the views of H1 show the form of the hand-off and not
 its final content.
 
+The closure pass (runs B10 and A6, recorded in the closure record under runs/)
+changed several things that these notes do not yet follow. The block is now
+488.160 x 244.080 um and each bank 126.036 x 93.960 um. The top's clock is a
+hand-drawn trunk, with 570 to 730 ps of flat insertion at SS, 455 to 589 ps at
+TT and 386 to 509 ps at FF in A6. Each scan chain now starts at its bank's
+chain, and chain 0 carries the TAP's registers after bank 0's chain. The top
+has VDD and VSS ports on its M9 straps, and its bump grid covers the die at
+50 um (25 bumps of each net). Until these notes are brought up to date, the
+closure record and the README's targets table give the current figures.
+
 
 Views
 -----

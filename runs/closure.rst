@@ -213,8 +213,127 @@ them from their guides. It had no connectivity error and converged: 68 markers a
 iteration, 9 after the fifth and sixth, and 3 at 80% of the seventh, when the 50-minute time limit
 of the trial (4 threads) stopped it. So the stage has not yet completed a repair on a routed
 level, and it costs a full detailed route (B10's own took 29 minutes on 8 threads). Neither B10
-nor A6 needed it: on B10 the stage's own check reads setup +9.0 ps and hold +16.7 ps on the flow's
-constraints, above its margins, and writes the database unchanged.
+needed it: on B10 the stage's own check reads setup +9.0 ps and hold +16.7 ps on the flow's
+constraints, above its margins, and writes the database unchanged. A6 was finished without it,
+because a repair there would have cost a full detailed route of the top (about 50 minutes) in
+this session.
+
+Top
+---
+
+A6 gives SIGNOFF FAIL with 23 checks passing, among them equiv, rtl (on its own items), structure,
+gatesim, lvs, drc, parasitics, power, routing, clocks, sdc, exceptions, mutants and goals::
+
+    SIGNOFF FAIL elorn_esu (not signed off): 23 passed; failed: rtl, crossings, levels; open: ir, slack, electrical
+
+rtl and levels failed only on pending rows that nothing failed under any more, and those rows are
+gone. crossings found the 24 scan_in ports, which now reach bank SI pins directly; a static
+``[[crossing]]`` entry lists them, and ``--only crossings`` then passes (10 of 10). The first
+sign-off of A6 stopped in Yosys on the written netlist, because the trunk had named each net after
+its buffer (``Cannot add cell `\clkbuf_bank_u_bank0_1' because a signal with the same name was
+already created``); the finish now renames such nets, and A6's finish was run again with it.
+
+.. list-table:: Top timing (ps), A5 against A6
+   :header-rows: 1
+
+   * - check
+     - A5
+     - A6
+   * - setup at SS, func and mbist
+     - -52.3, 20 ring endpoints
+     - -38.8, 45 endpoints (transport to column 2's aligners)
+   * - hold at FF, func and mbist
+     - +7.3
+     - -7.6, 4 scan paths between column 2's port registers
+   * - hold at FF, shift and capture
+     - -190 (-331 at SS), 66 paths into the TAP
+     - -11.5, the TAP's start toggle into its synchronizer
+   * - slew at SS
+     - 1.665 ns on ``test_mode``
+     - 466 ps on 48 pins of column 2's aligners
+   * - IR drop at the workload (estimate)
+     - 17.0% VSS, 4.2% VDD
+     - 1.58% VSS, 2.09% VDD (limit 1.8%)
+
+The TAP's branch now arrives with the registers around it in test mode, and the 66 hold misses
+into it are gone. The remaining test-mode miss is the start toggle, which the hold cuts skip only
+outside the test modes (design review K5). The VSS drop fell from 17% once the rows started 1.0 um
+from the banks and the bumps covered the die; VDD is 0.29 points over, at bank 0. Stacked at 1.25
+times the workload the drop is 2.92% on VDD and 2.27% on VSS, within 3%, while the top's own share
+scales to 2.62% against 2.25% (``scripts/ir_scaling.py``). All IR figures are estimates, because
+they rest on the abstract SRAM model.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` on A6 with B10, both netlists and extracted parasitics:
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func, mbist
+     - -38.8 (45)
+     - +33.7
+     - +239
+     - -7.6 (5)
+   * - shift, capture
+     - +2,417
+     - +13.8
+     - +2,675
+     - -11.5 (7)
+
+No ring path is among the misses at either corner. The clock is worse than planned:
+
+.. list-table:: Flat clock (ps)
+   :header-rows: 1
+
+   * - corner
+     - insertion A5
+     - insertion A6
+     - skew A5
+     - skew A6
+   * - SS
+     - 460 to 619
+     - 570 to 730
+     - 158
+     - 160
+   * - TT
+     - 359 to 498
+     - 455 to 589
+     - 139
+     - 134
+   * - FF
+     - 295 to 432
+     - 386 to 509
+     - 137
+     - 124
+
+After the tree, with placement parasitics and the clock wire estimate on M5, the trunk's groups
+were within 8 ps of their banks (``clock_trunk: ... balanced``), and on A5's placement a trial of
+the same script read 30 ps of skew at SS. Routed and extracted, the spread is 160 ps and the
+latest register 730 ps. The trunk's 135 um stages are where the estimate and the route can differ
+most (an estimate on M5, a route on whatever layers the router chose), but the routed trunk's
+layers and its per-stage delays have not been read yet, so the cause is not established. The
+trunk with 57 um stages (a trial on A5) had 715 ps of insertion on the estimate already.
+
+Scan
+----
+
+Each bank chain now starts at its top scan_in port (equiv passes), and the top's flops are grown
+from the bank's scan_out pin. ``scripts/scan_chains.py``: 24 chains of 1,117 to 1,118 flops flat,
+53 hops over 30 um, longest 82.2 um (A5: 113 and 142.5 um). The gate-level flush passes on 23
+chains and measures chain 0 one cycle short (1,117 for 1,118): the TAP's falling-edge TDO flop
+follows bank 0's closing latch, which opens on the same edge, so it is no full stage there. BIST on
+the final netlists passes, with the stuck cell of bank 0's second SRAM reported at address 0xa7,
+bit 46.
+
+Hold buffers at the top: 10,431 in A6 (input 2,699, scan 6,226, internal 1,506) against 10,391 in
+A5 (2,391, 7,054, 946); the top's count did not fall.
 
 Not done in this pass
 ---------------------
@@ -223,3 +342,6 @@ Not done in this pass
 - The bank's insertion was not lowered below 235 ps at SS. Larger sink clusters for the tree
   builder (40 sinks and 100 um, 30 and 60 um) gave the same tree, because each ICG's 125 flops
   spread over about 50 um and the builder stops its H-tree at 15 sinks a region.
+- The four-state run was not repeated, since the RTL did not change.
+- The top's hold buffers were not reduced, and the top's IR, slew and setup misses need another
+  top run with the fixes committed after A6 (scan input buffers, net names) and the causes above.

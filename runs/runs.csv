@@ -14,3 +14,5 @@ elorn_esu,place,0.0305,0.000,,,,8045,205b06c
 esu_bank,route,-0.022,-0.498,,0,0,,48b19b5
 esu_bank,route,-0.0005,-0.0005,0.0126,0,0,4583,ad63ce5
 elorn_esu,route,-0.052,-0.266,-0.331,0,,,48b19b5 (signed off with the views of ad63ce5 and c0b8f23 constraints)
+esu_bank,route,0.0066,0.000,0.0158,0,0,4436,a68f9f2 (run B10; SIGNOFF PASS)
+elorn_esu,route,-0.0388,-0.446,-0.0115,0,0,9302,00bf39c (run A6 with B10 views; finish of dfc3128)
