@@ -8,8 +8,8 @@ reported only faults that they could show with a failing case. Rows R1 to R13
 come from the first review and rows S1 and S2 from a second review of the
 fixed plan. Row C1 is the review of a later change to the arbitration. Row T1 is a fault
 found in the constraints after the first full pass, and rows K1 to K10 come
-from a review of the new clock plan by a reviewer who had only the requirements
-and the plan, and who timed stage delays against the kit's libraries. The
+from an independent review of the new clock plan, made from the requirements
+and the plan alone, with stage delays timed against the kit's libraries. The
 reviewers also recomputed and found sound the number format ranges, the SRAM
 addressing, the ring adjacency with the north row rotated, the IR split and the
 cycle budgets of the deposit, pass and arbiter paths. Bench runs are named by

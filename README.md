@@ -61,7 +61,7 @@ from `scripts/flat_timing.py` on A6 with B10. Function figures come from the sig
 | SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.2% of cells | `scripts/check_physical.py` |
 | top channels | at most 12 um | 6.01 um | same |
 | hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 -> 10,431 | `scripts/hold_buffers.py` |
-| routing | no overflow, no marker | 0 and 0 at both levels; DRC deck pass on the bank | B10, A6 |
+| routing | no overflow, no marker | 0 and 0 at both levels; DRC deck passes at both (on 36 of 130 windows of the bank and 245 of 1,225 of the top) | B10, A6 |
 | IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 2.09% VDD, VSS within | B10, A6 |
 | scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py` |
 | scan hops | 30 um except across a lockup latch | bank 28.8 um; top 53 hops over, longest 82.2 um | same |
