@@ -106,8 +106,8 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. On 15 cores it took 21 minutes (a clean clone of 00bf39c with an empty
-HOME).
+`scripts/check_floorplan.py`. On 15 cores it took 22 minutes (a clean clone of 5983db8 with an empty
+HOME; the later commits change documents only).
 
     make signoff
 
