@@ -263,6 +263,15 @@ times the workload the drop is 2.92% on VDD and 2.27% on VSS, within 3%, while t
 scales to 2.62% against 2.25% (``scripts/ir_scaling.py``). All IR figures are estimates, because
 they rest on the abstract SRAM model.
 
+Both levels were then run with ``signoff run --release`` on the same databases, with the pending
+list and the crossing entry as committed (the bank at 4b00edf's configuration, the top at
+5983db8's)::
+
+    SIGNOFF PASS esu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL elorn_esu (not signed off): 27 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the top's open rows count as failures; crossings, rtl and levels pass.
+
 Flat timing
 -----------
 

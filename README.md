@@ -13,7 +13,8 @@ in [doc/interface.rst](doc/interface.rst) and the plan review is in
 ![routed top level](runs/elorn_esu_routed.png)
 
 The design is **not signed off**. The bank `esu_bank` gives **SIGNOFF PASS** (run B10, also
-under `--release`). The top `elorn_esu` fails on setup, slew and IR drop (run A6, on B10's views),
+under `--release`, 29 checks). The top `elorn_esu` fails on setup, slew and IR drop (run A6, on
+B10's views; under `--release` 27 checks pass and ir, slack and electrical fail),
 and the flat checks fail on clock insertion, skew and a few paths; every miss is listed below and
 in [signoff/pending](signoff/pending). Neither level comes from a clean rebuild: `make signoff`
 has not yet run from an empty checkout. The record of this pass is
