@@ -506,6 +506,13 @@ top's distribution is drawn by hand rather than left to the tree builder:
   Its timing view of every corner carries its insertion as
   ``max_clock_tree_path``, since each view is written in a session of its own
   corner.
+- After the tree the six bank pins are brought to the latest of them, by
+  stages added to their strings and the size of each string's last buffer,
+  and then every register group's mean arrival to the common arrival of the
+  banks' registers. Run A6 balanced each group only to its own column's banks
+  while the bank pins spread from 346 to 412 ps at SS, so column 0's registers
+  were clocked 60 to 80 ps after column 2's and the paths between them missed
+  setup (runs/closure.rst, clock).
 - The top's registers in a region hang on their tap through delay stages of
   the bank string's cell and wire, plus the bank's insertion less the depth of
   the tree that the tree builder grows below them, so both levels' registers

@@ -123,6 +123,47 @@ def netlist_cells(path):
     return types, types - connected
 
 
+# Latch outputs get a 1 ps delay that stands in for their D-to-Q delay, far below the clock period
+# of any bench. A latch model updates at once, so at zero delay a lockup latch opening at the
+# falling edge races the falling-edge flop behind it, and the flop takes the new value where the
+# silicon holds the old one (static timing gives that hold check 64.6 ps in run A6). Flops update
+# by non-blocking assignment and need no delay; delaying them too made a BIST run 90 times slower.
+# The unit is written out because these models take the 1 ns unit of the benches.
+def delay_latch_outputs(text, source):
+    delayed = []
+
+    def rewrite(match):
+        name, body = match.group(1), match.group(0)
+        processes = re.findall(r"^\s*always\b(.*)\n(.*)", body, re.M)
+        if not processes:
+            return body
+        for header, first in processes:
+            edge = re.match(r"\s*@\(\s*(posedge|negedge)\b", header)
+            latch = re.fullmatch(r"\s*@\*\s*", header) and re.match(r"\s*if\s*\(.*\)\s*\w+\s*=[^=]", first)
+            if not edge and not latch:
+                raise CheckError(f"{source}: model {name} has a process that is neither a flop nor a latch")
+        if not any(re.fullmatch(r"\s*@\*\s*", header) for header, _ in processes):
+            return body
+        outputs = re.findall(r"^\s*output\b([^;]*);", body, re.M)
+        if not outputs:
+            raise CheckError(f"{source}: latch model {name} has no output")
+        for declaration in outputs:
+            port = declaration.strip()
+            if not re.fullmatch(r"[A-Za-z_]\w*", port):
+                raise CheckError(f"{source}: cannot delay output '{port}' of latch model {name}")
+            body, count = re.subn(rf"^(\s*)assign\s+{port}\s*=", rf"\1assign #1ps {port} =", body, flags=re.M)
+            if count != 1:
+                raise CheckError(f"{source}: output {port} of latch model {name} has {count} assigns, "
+                                 f"expected 1")
+        delayed.append(name)
+        return body
+
+    text = re.sub(r"^module\s+(\w+).*?^endmodule\b", rewrite, text, flags=re.M | re.S)
+    if not delayed:
+        raise CheckError(f"{source}: no latch model found to delay")
+    return text, delayed
+
+
 def build_cells(out, netlists, timeout):
     folder = out / "cells"
     folder.mkdir(parents=True, exist_ok=True)
@@ -134,7 +175,9 @@ def build_cells(out, netlists, timeout):
     code, _ = run_command(["yosys", "-q", "-s", script], folder / "yosys.log", timeout)
     if code != 0 or not models.is_file():
         raise CheckError(f"yosys could not write the cell models (log {folder / 'yosys.log'})")
-    from_liberty = set(re.findall(r"^module\s+(\w+)", models.read_text(), re.M))
+    text, delayed = delay_latch_outputs(models.read_text(), models)
+    models.write_text(text)
+    from_liberty = set(re.findall(r"^module\s+(\w+)", text, re.M))
 
     gates = clock_gate_cells(files)
     shells = folder / "clock_gate_shells.v"
@@ -157,7 +200,8 @@ def build_cells(out, netlists, timeout):
     missing = sorted(used - modelled - set(physical))
     if missing:
         raise CheckError("no model for cells " + ", ".join(missing))
-    log(f"cell models: {len(from_liberty)} from Liberty, {len(gates)} clock gates, physical only: "
+    log(f"cell models: {len(from_liberty)} from Liberty ({len(delayed)} latches with a 1 ps output "
+        f"delay), {len(gates)} clock gates, physical only: "
         f"{', '.join(physical) or 'none'}; the netlists use {len(used)} cell types")
     return [models, shells, blanks, ROOT / "tb/gate/clock_gate_cell.sv"]
 

@@ -69,6 +69,9 @@ export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export ESU_BANK_SLOW_LIB = $(BANK_VIEWS)/esu_bank_slow.lib
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
+# Routed slew read up to 466 ps against 320 on column 2's aligners in run A6, where repair had met
+# the limit on the estimate, so repair keeps the bank's margin
+export SLEW_MARGIN = 20
 
 # ROUTING
 # M8 and M9 carry only the supply

@@ -7,7 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # DIE GRID
 # Bumps stand on a 50 um grid with VDD and VSS alternating in both directions. M8 and M9 straps of
 # each net repeat every 10 um, so a 16 um bump pad covers at least one strap of its own net wherever
-# it lands, and M7 picks up the banks' M6 pins and the top's own cell grid.
+# it lands, and M7 picks up the banks' M6 pins and the top's own cell grid. The M9 straps sit 2.5 and
+# 7.5 um either side of the bump centres, so that each pad covers two straps of either net: at 2.5 um
+# of offset a VDD strap ran through the centre and VDD pads covered one strap, VSS pads two, and VDD
+# dropped 2.09% against VSS's 1.58% (run A6).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,7 +18,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -5,6 +5,7 @@ set ::trunk_buffer BUFx24_ASAP7_75t_L
 set ::trunk_pitch 130.0             ;# um, rounded so the trunk divides evenly
 set ::trunk_stage_delay 60.0        ;# ps at SS, a buffer with its pitch of M5
 set ::trunk_bank_stages 1
+set ::trunk_bank_stage_delay 25.0   ;# ps at SS, a stage added beside the tap to a bank's string
 set ::trunk_cluster_size 20         ;# sinks a leaf buffer takes, for the first estimate of a tree
 set ::trunk_trim_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 
@@ -222,6 +223,7 @@ proc clock_trunk_build {} {
     # A tap leaves the trunk net that passes it and is padded to the last tap's stage count; the
     # padding stages alternate over one pitch, so that each is loaded like a trunk stage
     set ::trunk_groups [dict create]
+    set ::trunk_bank_strings [dict create]
     set tap_nets [dict create]
     dict for {tap point} $taps {
         lassign $point x y
@@ -264,6 +266,9 @@ proc clock_trunk_build {} {
         set net [trunk_string "clkbuf_bank_[$inst getName]" $tap_net $::trunk_bank_stages $start $near_pin]
         [$inst findITerm clk] connect $net
         dict set ::trunk_banks [$inst getName] $best_tap
+        # A bank's string is lengthened like a group's when the banks are balanced after the tree
+        dict set ::trunk_bank_strings "bank_[$inst getName]" [dict create tap [$tap_net getName] \
+            root [$net getName] start $start end $near_pin sinks [list [$inst getName]/clk]]
     }
 
     # REGISTER GROUPS
@@ -370,17 +375,69 @@ proc clock_trunk_build {} {
 }
 
 # BALANCE AFTER THE TREE
-# Each group's mean arrival is brought to the bank registers it is clocked with (pin arrival plus
-# the bank's insertion), first by whole stages and then by resizing the string's buffers. The TAP
-# is judged with test_mode at 1, where its flops take clk through the mux.
+# First the six bank pins are brought to the latest of them, each bank's string gaining stages and
+# then its last buffer taking the size that leaves it nearest. Run A6 balanced each register group
+# to its own column's banks only, while the banks' pins spread 346 to 412 ps at SS: column 0's
+# registers then clocked 60 to 80 ps after column 2's, and the paths between them missed setup by
+# 38.8 ps (runs/closure.rst, clock). Then each group's mean arrival is brought to the common bank
+# register arrival (pin arrival plus the bank's insertion), by whole stages and then by resizing the
+# string's last buffer. The TAP is judged with test_mode at 1, where its flops take clk through the
+# mux.
 proc trunk_target {group insertion} {
     set arrivals {}
     dict for {bank tap} $::trunk_banks {
-        if {$group in {west tap} || $tap eq $group} {
-            lappend arrivals [expr {[get_property [get_pins $bank/clk] arrival_max_rise] + $insertion}]
-        }
+        lappend arrivals [expr {[get_property [get_pins $bank/clk] arrival_max_rise] + $insertion}]
     }
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc trunk_latest_bank {} {
+    set latest -inf
+    dict for {bank tap} $::trunk_banks {
+        set latest [expr {max($latest, [get_property [get_pins $bank/clk] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc trunk_bank_miss {string target} {
+    estimate_parasitics -placement
+    set pin [lindex [dict get $::trunk_groups $string sinks] 0]
+    return [expr {[get_property [get_pins $pin] arrival_max_rise] - $target}]
+}
+
+proc clock_trunk_balance_banks {} {
+    set ::trunk_groups [dict merge $::trunk_groups $::trunk_bank_strings]
+    estimate_parasitics -placement
+    set target [trunk_latest_bank]
+    puts [format "clock_trunk: bank pins brought to the latest, %.1f ps" $target]
+    # Two passes, since a bank string's first buffer loads the tap net that its neighbours share
+    foreach pass {1 2} {
+        dict for {string entry} $::trunk_bank_strings {
+            set miss [trunk_bank_miss $string $target]
+            for {set round 0} {$round < 6 && $miss < -0.5 * $::trunk_bank_stage_delay} {incr round} {
+                set change [expr {max(1, -round($miss / $::trunk_bank_stage_delay))}]
+                trunk_change_stages $string $change
+                set miss [trunk_bank_miss $string $target]
+            }
+            set last [lindex [trunk_string_buffers $string] end]
+            set best_master [[$last getMaster] getName]
+            foreach size $::trunk_trim_sizes {
+                $last swapMaster [[ord::get_db] findMaster "${size}_ASAP7_75t_L"]
+                set trial [trunk_bank_miss $string $target]
+                if {abs($trial) < abs($miss)} {
+                    set miss $trial
+                    set best_master "${size}_ASAP7_75t_L"
+                }
+            }
+            $last swapMaster [[ord::get_db] findMaster $best_master]
+            set miss [trunk_bank_miss $string $target]
+            puts [format "clock_trunk: pass %d, %s with %d stages (%s last), %+.1f ps from the latest bank pin" \
+                $pass $string [llength [trunk_string_buffers $string]] $best_master $miss]
+        }
+    }
+    foreach string [dict keys $::trunk_bank_strings] {
+        set ::trunk_groups [dict remove $::trunk_groups $string]
+    }
 }
 
 proc trunk_group_miss {group pins insertion} {
@@ -427,6 +484,7 @@ proc trunk_change_stages {group change} {
 }
 
 proc clock_trunk_balance {} {
+    clock_trunk_balance_banks
     set insertion [trunk_bank_insertion]
     foreach group [dict keys $::trunk_groups] {
         if {$group eq "tap"} {
@@ -434,11 +492,23 @@ proc clock_trunk_balance {} {
         }
         set pins [trunk_sink_pins $group]
         set miss [trunk_group_miss $group $pins $insertion]
-        for {set round 0} {$round < 4 && abs($miss) > 0.5 * $::trunk_stage_delay} {incr round} {
-            set change [expr {-round($miss / $::trunk_stage_delay)}]
+        # Whole stages until the group is at most one short stage early, each change sized by the
+        # delay that the last one gave; resizing the last buffer below can only slow the group
+        set per_stage $::trunk_stage_delay
+        for {set round 0} {$round < 8 && ($miss > 0.0 || $miss < -$::trunk_bank_stage_delay)} {incr round} {
+            if {$miss > 0.0} {
+                set change [expr {-int(ceil($miss / $per_stage))}]
+            } else {
+                set change [expr {max(1, int(floor(-$miss / $per_stage)))}]
+            }
+            if {[llength [trunk_string_buffers $group]] + $change < 1} {
+                break
+            }
             trunk_change_stages $group $change
+            set before $miss
             set miss [trunk_group_miss $group $pins $insertion]
-            puts [format "clock_trunk: %s %+d stages, %+.1f ps from its banks" $group $change $miss]
+            set per_stage [expr {max(10.0, abs(($miss - $before) / double($change)))}]
+            puts [format "clock_trunk: %s %+d stages, %+.1f ps from the bank registers" $group $change $miss]
         }
 
         # The buffer that drives the tree takes the size that leaves the group nearest its banks.
@@ -460,7 +530,7 @@ proc clock_trunk_balance {} {
         }
         $last swapMaster [[ord::get_db] findMaster $best_master]
         set miss [trunk_group_miss $group $pins $insertion]
-        puts [format "clock_trunk: %s balanced with %d stages, %+.1f ps from its banks" \
+        puts [format "clock_trunk: %s balanced with %d stages, %+.1f ps from the bank registers" \
             $group [llength [trunk_string_buffers $group]] $miss]
         if {$group eq "tap"} {
             set_case_analysis 0 [get_ports test_mode]

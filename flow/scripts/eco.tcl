@@ -41,7 +41,17 @@ proc eco_status {label} {
     set caps [sta::max_capacitance_violation_count]
     puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
         $label $setup $hold $slews $caps]
-    return [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $slews > 0 || $caps > 0}]
+    set miss [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $slews > 0 || $caps > 0}]
+    # At the top, shift and capture give the TAP's flops clk through the clock mux, and hold on
+    # their paths into clk's registers is judged with test_mode at 1 (see post_cts.tcl)
+    if {[llength [get_ports -quiet tck]]} {
+        set_case_analysis 1 [get_ports test_mode]
+        set test_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set_case_analysis 0 [get_ports test_mode]
+        puts [format "eco: %s test-mode hold %.1f ps" $label $test_hold]
+        set miss [expr {$miss || $test_hold < $::eco_hold_margin}]
+    }
+    return $miss
 }
 
 if {![eco_status before]} {
@@ -66,6 +76,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
+if {[llength [get_ports -quiet tck]]} {
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 set changed {}
 foreach inst [$block getInsts] {

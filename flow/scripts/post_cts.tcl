@@ -77,5 +77,16 @@ if {[llength $::bank_clock_pins]} {
 # REPAIR
 source [file join [file dirname [info script]] test_nets.tcl]
 repair_timing_helper
+
+# TEST-MODE HOLD AT THE TOP
+# In shift and capture the clock mux gives the TAP's flops clk, so their paths into clk's registers
+# (the start toggle into its synchronizer) are same-clock paths there, which the flow's mode, with
+# test_mode at 0, leaves as a crossing: run A6 missed hold on them by 11.5 ps at FF. Hold is
+# repaired once more with test_mode at 1.
+if {[llength $::bank_clock_pins]} {
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_case_analysis 0 [get_ports test_mode]
+}
 detailed_placement
 check_placement -verbose
