@@ -268,6 +268,17 @@ def inner_latch(element, index):
     return inner is not None and bool(inner["elements"]) and inner["elements"][index]["kind"] == "latch"
 
 
+def held_low(element):
+    """A latch open while the clock is low, or a partition whose chain ends on one, holds the last
+    rising-edge flop's value through the high phase, so a falling-edge flop after it takes a full stage.
+    That rests on its hold check at the falling edge, which sign-off times in shift mode."""
+    if element["kind"] == "latch":
+        return element["cell"].startswith("DLL")
+    inner = element["_inner"]
+    return (element["kind"] == "partition" and inner is not None and bool(inner["elements"])
+            and inner["elements"][-1]["kind"] == "latch" and inner["elements"][-1]["cell"].startswith("DLL"))
+
+
 def hop_exempt(before, after):
     """A hop into or out of a lockup latch, also one inside a partition, is exempt."""
     if before["kind"] == "latch" or after["kind"] == "latch":
@@ -297,7 +308,7 @@ def judge_chain(report, name, elements, level):
                 missing_lockups.append(f"out of {before['instance']}")
             if before["_branch"] != after["_branch"]:
                 missing_lockups.append(f"{before['_branch']} to {after['_branch']} at {after['instance']}")
-        if after["cell"].startswith(FALLING) and not before["cell"].startswith(FALLING):
+        if after["cell"].startswith(FALLING) and not before["cell"].startswith(FALLING) and not held_low(before):
             late_falling.append(after["instance"])
     if level == "esu_bank" and elements and elements[-1]["kind"] != "latch":
         missing_lockups.append(f"out of the partition after {elements[-1]['instance']}")
