@@ -46,7 +46,8 @@ ci: check-function check-mutants check-early check-floorplan
 # FULL SIGN-OFF
 # Both levels from RTL to GDS, sign-off at each, and the project's own checks. It runs outside CI
 # and goes on past a failing step, so that one run shows every miss; the exit status is that of
-# the worst step.
+# the worst step. Run it without -j: the flow's makefile loses its floorplan rule in a parallel
+# make from an empty folder. The four steps after the layout run side by side.
 BANK_FINAL = $(BANK_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 CHECKS = $(BUILD)/checks
@@ -85,5 +86,5 @@ own-checks:
 	exit $$status
 
 signoff: layout
-	$(MAKE) -k signoff-bank signoff-top own-checks handoff; status=$$?; \
+	$(MAKE) -k -j3 signoff-bank signoff-top own-checks handoff; status=$$?; \
 	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status
