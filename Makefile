@@ -47,7 +47,7 @@ ci: check-function check-mutants check-early check-floorplan
 # Both levels from RTL to GDS, sign-off at each, and the project's own checks. It runs outside CI
 # and goes on past a failing step, so that one run shows every miss; the exit status is that of
 # the worst step. Run it without -j: the flow's makefile loses its floorplan rule in a parallel
-# make from an empty folder. The four steps after the layout run side by side.
+# make from an empty folder. The four steps after the layout run three at a time.
 BANK_FINAL = $(BANK_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 CHECKS = $(BUILD)/checks

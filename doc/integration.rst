@@ -2,28 +2,21 @@ elorn-esu integration notes
 ===========================
 
 elorn-esu is delivered as one hard block, ``elorn_esu``, with the six copies of
-the partition ``esu_bank`` merged into its layout. In the last full pass (runs
-B9 for the bank and A5 for the top) the block measures 464.40 x 232.20 um and
-routes up to M7, with its supply on M8 and M9. Every clk-side port is
-registered inside the block, and the port budgets count from the mean arrival
-of clk at the block's registers. The ports, the registers and the TAP are
-specified in *elorn-esu ports and registers*. These notes add what the
-integrator of the vector core needs besides.
+the partition ``esu_bank`` merged into its layout. The block measures
+488.160 x 244.080 um and each bank 126.036 x 93.960 um. The block routes up to
+M7 and keeps M8 and M9 for its supply, and its VDD and VSS ports are its M9
+straps. Every clk-side port is registered inside the block, and the port
+budgets count from the mean arrival of clk at the block's registers. The ports,
+the registers and the TAP are specified in *elorn-esu ports and registers*.
+These notes add what the integrator of the vector core needs besides.
 
-The design is not signed off, and every figure below comes from B9, A5 or the
-first hand-off run on them (H1). The top's layout predates the last RTL change
-and will be rebuilt, so the views of H1 show the form of the hand-off and not
-its final content.
-
-The closure pass (runs B10 and A6, recorded in the closure record under runs/)
-changed several things that these notes do not yet follow. The block is now
-488.160 x 244.080 um and each bank 126.036 x 93.960 um. The top's clock is a
-hand-drawn trunk, with 570 to 730 ps of flat insertion at SS, 455 to 589 ps at
-TT and 386 to 509 ps at FF in A6. Each scan chain now starts at its bank's
-chain, and chain 0 carries the TAP's registers after bank 0's chain. The top
-has VDD and VSS ports on its M9 straps, and its bump grid covers the die at
-50 um (25 bumps of each net). Until these notes are brought up to date, the
-closure record and the README's targets table give the current figures.
+The design is not signed off. The figures below come from run B10 of the bank,
+run A6 of the top on B10's views and the hand-off build on both, as recorded in
+*Closure pass: runs B10 and A6* and *Hand-off build on runs B10 and A6*. Since
+A6 the flow has changed the clock balance between the bank columns, the supply
+straps, the hold repair in the test modes and the scan input buffers. A clean
+rebuild with these changes (``make signoff`` from an empty checkout) is
+running, and its figures will replace those of A6 and B10 in these notes.
 
 
 Views
@@ -48,9 +41,9 @@ timed with, and they serve a hierarchical check of the top.
        cell is empty and the chip's layout must supply the macro.
    * - abstract
      - ``elorn_esu.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``. It holds the signal pins,
-       VDD and VSS, and obstructs every layer from M1 to M9 over the whole
-       outline.
+     - ``write_abstract_lef -bloat_occupied_layers``. It holds the signal pins
+       and the VDD and VSS ports, whose pins are the M9 straps, and obstructs
+       every layer over the whole outline.
    * - timing models
      - ``elorn_esu_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``write_timing_model``, one corner a session, from the routed database
@@ -60,7 +53,8 @@ timed with, and they serve a hierarchical check of the top.
    * - netlists
      - ``elorn_esu.v``, ``elorn_esu_pg.v``
      - ``write_verilog``. The first leaves out fill, decap and tap cells. The
-       second keeps them and connects every cell to VDD and VSS.
+       second keeps them, connects every cell to VDD and VSS and has both as
+       ports.
    * - parasitics
      - ``elorn_esu_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Sign-off's extraction of each corner when it is newer than the layout,
@@ -74,16 +68,11 @@ timed with, and they serve a hierarchical check of the top.
    * - scan chains
      - ``elorn_esu_scan_chains.json``, ``.csv``, ``elorn_esu_scan_summary.csv``
      - The chains traced on the routed layout and flattened through the banks,
-       element by element (section Test access).
+       element by element (section Scan chains).
 
 The written SDC files depend on no file of this machine. The port budgets in
 them keep the form that sign-off reads, a delay from a named register clock
-pin (``-reference_pin``), so they need the netlist. We take the pin nearest
-the mean arrival at all three corners at once, where sign-off, which runs one
-session for each corner, may take another pin at each corner. In A5 that pin
-is ``u_front_end/u_beat_queue/data_entry[2][99]$_DFFE_PP_/CLK`` for clk in func
-and mbist, ``u_front_end/u_beat_queue/data_entry[3][88]$_DFFE_PP_/CLK`` in shift
-and capture, and ``u_tap.data_shift[43]$_DFFE_PP_/CLK`` for tck.
+pin (``-reference_pin``), so they need the netlist (section Pins and budgets).
 
 ``scripts/check_handoff.py`` holds the views to the netlist. Every view must
 exist and read back, the LEF and Liberty pins must be exactly the netlist's
@@ -95,45 +84,42 @@ built against a bank of another run. ``make check-handoff-selftest`` deletes
 the pin ``bist_done`` from a copy of the bank's LEF and requires the check to
 fail on it.
 
-H1 took 11 minutes with three sessions at a time. By then the bank's results
-had been rebuilt (B10), so H1 read B9 from sign-off's copy of its database and
-took its GDS from the copy merged into A5. The check passed 46 of its 47 items
-in H1. The one that failed is the top's supply ports (section Supply).
-
-The sizes of the top's views in H1:
+The hand-off build on B10 and A6 took its parasitics from sign-off's
+extractions and passed all 47 items of the check. Its top views have these
+sizes:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20
 
    * - view
-     - size
-   * - GDS
-     - 194.6 MB
+     - size (KB)
+   * - GDS, with the six banks merged
+     - 191,790
    * - LEF
-     - 13.7 MB
-   * - Liberty, each corner
-     - 0.45 MB
+     - 116
    * - netlists, without and with supplies
-     - 17.9 MB, 30.7 MB
+     - 18,013 and 30,932
+   * - Liberty, each corner
+     - 443
    * - SPEF, each corner
-     - 139.9 MB
+     - 136,944
    * - SDC, each mode
-     - 0.35 MB
+     - 346 to 349
    * - scan chains, JSON and CSV
-     - 5.0 MB, 3.1 MB
+     - 4,884 and 3,024
 
 Model accuracy
 ~~~~~~~~~~~~~~
 
-We checked the top's models against flat timing of both netlists with their
-parasitics, each bank instance with the bank's SPEF (``scripts/handoff_compare.py``,
-run by ``make handoff``). Both sides leave out derates and uncertainty, as the
-models do, and the clock-to-output arcs are taken at the 4 fF load of the
-constraints. In H1 the setup and hold arcs of all inputs agree with flat timing
-to within 0.1 ps at every corner, because every input goes to a register of the
-top.
-The clock-to-output arcs are optimistic:
+``make handoff`` checks the top's models against flat timing of both netlists
+with their parasitics, each bank instance with the bank's SPEF
+(``scripts/handoff_compare.py``). Both sides leave out derates and
+uncertainty, as the models do, and the clock-to-output arcs are taken at the
+4 fF load of the constraints. In the hand-off build on B10 and A6, every input
+except ``scan_in`` agrees with flat timing to within 0.1 ps at every corner,
+because each of them goes to a register of the top. The clock-to-output arcs
+are optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -145,27 +131,30 @@ The clock-to-output arcs are optimistic:
      - largest difference
    * - SS
      - 114
-     - -28.9 to -0.6 ps, mean -7.9
-     - ``scan_out[2]``, then ``reg_ack`` (-26.2) and ``op_ready`` (-21.6)
+     - -33.5 to -0.5 ps, mean -4.4
+     - ``reg_ack``
    * - TT
      - 114
-     - -18.5 to -0.5 ps, mean -5.2
-     - ``scan_out[2]``
+     - -21.6 to -0.4 ps, mean -3.0
+     - ``reg_ack``
    * - FF
      - 114
-     - -13.5 to -0.4 ps, mean -3.8
-     - ``scan_out[2]``
+     - -15.7 to -0.3 ps, mean -2.2
+     - ``reg_ack``
 
 ``write_timing_model`` evaluates the driver of each output at the external
-load alone and drops the delay that the wire inside the block adds, which is
-largest on the long scan and control outputs. Until that is fixed, add these
-differences to the model's output arcs, or time the core from its netlist and
-SPEF. The model also has one arc that flat timing does not, a hold check of
-``scan_in[0]`` against the falling edge of tck. In context the constraints cut
-hold from clk to tck, which the model cannot know, so the arc only adds
-pessimism. The models' clock tree paths (``min_clock_tree_path`` and
-``max_clock_tree_path``) were not checked, and the insertion below should be
-used instead.
+load alone and drops the delay of the wire after it inside the block. Until
+that is fixed, add these differences to the model's output arcs, or time the
+core from the netlist and SPEF.
+
+Each ``scan_in`` port now runs straight into its bank's chain, and the model
+times that path with the bank's own arcs and the SDC's bound of one shift
+period, so its setup and hold arcs do not match flat timing. The difference
+reaches -233.2 ps of setup and +156.6 ps of hold at SS on ``scan_in[13]``, and
+it has not been traced further. The scan inputs should therefore be timed from
+the netlist in the shift mode. The models' clock tree paths
+(``min_clock_tree_path`` and ``max_clock_tree_path``) were not checked, and the
+flat insertion in section Clock should be used instead.
 
 
 Clock
@@ -177,43 +166,44 @@ mbist modes (1.06 GHz at SS) and 10 ns in the test modes. tck runs at 20 ns
 (at most 50 MHz), asynchronous to clk, and in the test modes the TAP takes clk
 through its clock mux instead.
 
-In A5 the block's tree starts at the pin and balances the top's registers, and
-each bank clock pin is driven by a string of buffers chosen, from estimated
-delays, to bring the bank's registers to the top's mean arrival.
-The port budgets count from the mean arrival at the registers of the top,
-which sign-off measured in A5:
+Most of clk's loads sit in the banks, far from the pin, so the top's clock is a
+trunk built by the flow's own script (``flow/scripts/clock_trunk.tcl``) and not
+by the tree builder:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20
+- A string of LVT BUFx24 buffers runs from the pin up the west column to the
+  spine's centre line and east along it, one buffer about every 130 um. In A6
+  it had five buffers 135 um apart.
+- Taps leave the trunk at the west column and at the middle of each bank
+  column. An early tap is padded with stages of the same wire, so that every
+  tap is as many stages from the pin as the last one.
+- Each bank's clock pin hangs on its column's tap through a string of its own.
+- The top's registers of each region (the west column and the three bank
+  columns) hang on their tap through a delay string, and the tree builder
+  grows a tree only below that string.
+- In test mode the TAP's registers take clk through the clock mux, from a
+  branch balanced like a register group, so they are clocked with the
+  registers around them.
 
-   * - clock
-     - SS
-     - TT
-     - FF
-   * - clk, func and mbist
-     - 455 ps
-     - 360 ps
-     - 307 ps
-   * - clk, shift and capture
-     - 458 ps
-     - 362 ps
-     - 309 ps
-   * - tck
-     - 297 ps
-     - 234 ps
-     - 197 ps
+After the tree the flow brings the six bank pins to the latest of them, and
+then every register group to the common arrival of the banks' registers. A6
+balanced each group only to its own column's banks, while its bank pins spread
+from 346 to 411 ps at SS. Column 0's registers were then clocked 60 to 80 ps
+after column 2's, which caused A6's setup miss (section Signed off and open).
+The common target costs insertion, because every bank now waits for the
+latest. Trial A7, built to the tree with the current flow, brought the bank
+pins to 428.8 to 441.4 ps at SS and put the top's registers at 626 to 674 ps,
+both on the flow's estimate. With this trunk the insertion will therefore stay
+over the specification's 600 ps.
 
 The insertion from the clk pin to every register of the top and of the six
-banks, flat over both levels (``scripts/flat_timing.py`` on A5 and B9, with
-derates), is in the table below, which ``scripts/handoff_clock_table.py``
-writes from the flat timing record. The specification allows at most 600 ps
-and 100 ps of skew (*elorn-esu specification*, section Clocks), so the latest
-registers at SS and the skew at every corner miss. Both misses are open. The
-latest sinks are the top's lockup latches, and banks 2 and 3 arrive latest
-among the banks.
+banks, timed flat over both levels with derates (``scripts/flat_timing.py``
+on A6 with B10), is given below. The specification allows at most 600 ps of
+insertion and 100 ps of skew (*elorn-esu specification*, section Clocks), so
+A6 misses insertion at SS and skew at every corner. Banks 0 and 5, which hang
+on column 0's tap, arrive latest. These are A6's figures, and those of the
+rebuilt layout will replace them.
 
-.. list-table::
+.. list-table:: Flat clk arrival in run A6 (ps)
    :header-rows: 1
 
    * - corner
@@ -223,27 +213,29 @@ among the banks.
      - top registers, mean
      - bank registers, mean
    * - SS
-     - 460 ps
-     - 619 ps
-     - 158 ps
-     - 488 ps
-     - 482 to 563 ps
+     - 570
+     - 730
+     - 160
+     - 607.6
+     - 583.6 to 651.3
    * - TT
-     - 359 ps
-     - 498 ps
-     - 139 ps
-     - 387 ps
-     - 368 to 437 ps
+     - 455
+     - 589
+     - 134
+     - 497.2
+     - 464.7 to 528.5
    * - FF
-     - 295 ps
-     - 432 ps
-     - 137 ps
-     - 330 ps
-     - 305 to 368 ps
+     - 386
+     - 509
+     - 124
+     - 431.7
+     - 395.9 to 457.0
 
-tck reaches its 81 registers in 317 to 359 ps at SS and 206 to 242 ps at FF.
-The constraints give both clocks 30 ps of setup and 8 ps of hold uncertainty
-and derate cells and nets by 5% either way.
+In the same run tck reaches its 69 sinks in 307 to 337 ps at SS, 235 to 263 ps
+at TT and 194 to 219 ps at FF, and the worst slew at a clk register pin is
+36 ps at TT against a limit of 60 ps. The constraints give both clocks 30 ps
+of setup and 8 ps of hold uncertainty and derate cells and nets by 5% either
+way.
 
 
 Pins and budgets
@@ -260,7 +252,7 @@ and the pin placer put them opposite the spine.
    * - pins
      - edge
      - layer
-     - place in A5
+     - place in A6
    * - ``clk``
      - south
      - M5
@@ -268,12 +260,12 @@ and the pin placer put them opposite the spine.
    * - ``op_*`` (529 pins)
      - west
      - M4
-     - y = 85.3 to 141.2 um
+     - y = 95.7 to 147.3 um
    * - ``res_*``, ``reg_*``, ``rst_n``, ``tap_*``, ``tck``, ``scan_*``,
        ``test_mode`` (203 pins)
      - south
      - M5
-     - x = 3.1 to 40.0 um
+     - x = 3.1 to 39.9 um
 
 In the func and mbist modes the budgets are those of the Ports table in
 *elorn-esu ports and registers*. The scan pins, ``scan_en`` and
@@ -283,8 +275,15 @@ TAP inputs get 40% of the 10 ns period (4,000 ps) and ``tap_tdo`` 20%
 (2,000 ps), because it leaves a falling-edge register. The other ports keep
 their budgets in picoseconds. Every minimum delay is 0, so an input must hold
 until the mean arrival, and the receiver of an output must accept a change
-right after it. The constraints
-drive each input with ``BUFx4_ASAP7_75t_R`` and load each output with 4 fF.
+right after it. The constraints drive each input with ``BUFx4_ASAP7_75t_R``
+and load each output with 4 fF.
+
+The budgets count from the mean clock arrival at the top's registers. The
+written SDC names the register clock pin nearest that mean at all three
+corners at once, where sign-off, which runs one session for each corner, may
+take another pin at each corner. In the A6 hand-off that pin is
+``u_front_end/u_beat_queue/data_entry[3][361]$_DFFE_PP_/CLK`` for clk in all
+four modes and ``u_tap.select_register[2]$_SDFFE_PP0P_/CLK`` for tck.
 
 
 Supply
@@ -292,56 +291,59 @@ Supply
 
 The block has one supply, VDD and VSS at 0.7 V nominal (0.63 V at SS). Its
 grid ends in M8 and M9 straps 1.6 um wide, with a strap of each net every
-10 um in each direction. In A5 the M9 straps of VSS are centred at
-x = 3.58 + 10k um and those of VDD at x = 8.58 + 10k um. The banks bring their
-supply up on M6, where the top's M7 connects them.
+10 um in each direction. The M9 straps are vertical and form the block's VDD
+and VSS ports. The banks bring their supply up on M6, where the top's M7
+connects them.
 
-We assume bumps on the package's 50 um grid (``scripts/bump_sources.py``). A
-bump stands at (25 + 50i, 25 + 50j) um from the southwest corner and carries
-VDD where i + j is even and VSS where it is odd. Each bump feeds the nearest M9
-strap of its own net. A5's die holds 9 x 4 bumps, 18 for each net.
+We assume bumps on the package's 50 um grid, centred on the die
+(``scripts/bump_sources.py``). The die holds ten columns and five rows of
+bumps at x = 19.08 + 50i and y = 22.04 + 50j um from the southwest corner.
+A bump carries VDD where i + j is even and VSS where it is odd, 25 bumps of
+each net. A bump's 16 um pad lands on every M9 strap of its own net that runs
+under it, and sign-off feeds each such strap at three points across the pad.
 
-Sign-off puts the power at the workload at 165.2 mW at TT, 124.8 mW of it in
-the six banks (A5 with B9's views). The IR drop is an estimate, because it rests on
-the abstract SRAM model, taken at 4 mW a macro, and on the activity of the
-bench's workload run. Static drop is linear in the current, so the drop at
-1.25 times the workload, which the specification limits to 3% from the bumps
-to the bank cells, is 1.25 times the simulated one (``scripts/ir_scaling.py``).
+In A6 the M9 straps of VSS were centred at x = 3.58 + 10k um and those of VDD
+at x = 8.58 + 10k um. A VDD strap then ran almost through each bump's centre,
+so a VDD pad covered one strap and a VSS pad two, and VDD dropped further
+than VSS. Since commit acc2ded the flow shifts the M9 straps 3 um east, to
+x = 6.58 + 10k um for VSS and 11.58 + 10k um for VDD. They then lie 2.5 and
+7.5 um either side of the bump centres, and every pad covers two straps of
+its own net. No layout has this grid yet, so its drop is not measured.
 
-.. list-table::
+Sign-off puts the power at the workload at 165.0 mW at TT, 123.7 mW of it in
+the six banks (A6 with B10's views). The IR drop is an estimate, because it
+rests on the abstract SRAM model, taken at 4 mW a macro, and on the activity
+of the bench's workload run. The specification limits the drop from the bumps
+to the bank cells to 3% at 1.25 times the workload, which is shared as 1.8%
+for the top and 0.6% for the bank at the workload itself (*elorn-esu
+specification*, section IR drop). Static drop is linear in the current, so
+``scripts/ir_scaling.py`` scales the simulated drop by 1.25.
+
+.. list-table:: Static IR drop, estimates
    :header-rows: 1
-   :widths: 30 22 24 24
+   :widths: 50 25 25
 
    * - drop
-     - at the workload
-     - at 1.25 times the workload
-     - limit at 1.25 times
-   * - top, VSS
-     - 17.0% (119 mV)
-     - 21.3%
+     - measured
+     - limit
+   * - top VDD at the workload (A6)
+     - 2.09% (14.7 mV)
+     - 1.8%
+   * - top VSS at the workload (A6)
+     - 1.58%
+     - 1.8%
+   * - bank at the workload (B10)
+     - 0.24%
+     - 0.6%
+   * - top VDD at 1.25 times the workload (A6)
+     - 2.62%
      - 2.25%
-   * - top, VDD
-     - 4.2% (29.4 mV)
-     - 5.3%
-     - 2.25%
-   * - bank
-     - 0.34%
-     - 0.43%
-     - 0.75%
-   * - bumps to bank cells, VSS and VDD
-     - 
-     - 21.7% and 5.7%
+   * - bumps to bank cells at 1.25 times the workload, VDD and VSS (A6 with
+       B10)
+     - 2.92% and 2.27%
      - 3%
 
-The VSS drop peaks along the spine's first row above bank 0, whose VSS rail
-had no via to the straps because it lay on the edge of the bank grid's halo.
-The flow now starts the rows 1.0 um from the banks, which gives that rail its
-vias in a floorplan of the top, but the drop has not been measured again.
-
-The top has no supply terminals in its database, because its grid promotes no
-layer to pins. The LEF's VDD and VSS pins therefore list every shape of the
-grid on every layer, and the netlist with supplies has VDD and VSS as inner
-nets, not ports, so ``scripts/check_handoff.py`` fails on it.
+The VDD drop of A6 peaks over bank 0.
 
 
 Resets
@@ -407,183 +409,87 @@ Test access
      - 10 ns
      - one functional cycle into the chains
 
-``test_mode`` is static. The flow holds it constant and left its net
-unbuffered, with a slew of 1.665 ns at SS in A5, so the tester must let it
-settle before the first clock of a test.
+``test_mode`` is static. The flow repairs its net like any other, although its
+timing holds it constant, and the tester must let it settle before the first
+clock of a test. Each ``scan_in`` port reaches only the scan input of its bank
+chain's first flop, which ignores it while ``scan_en`` is low. The constraints
+bound that path by one shift period in func and mbist, so the tester must hold
+the scan pins outside shift.
 
 Scan chains
 ~~~~~~~~~~~
 
-The 24 chains run from ``scan_in[n]`` to ``scan_out[n]``, and chains 4b to 4b+3
-pass through bank b. A lockup latch sits where a chain enters a bank, where it
-leaves it, and where chain 0 leaves the TAP's tck branch, so each receiving
-flop gets half a cycle of hold. A latch adds no shift cycle, so a chain's
-length is its number of flops. Every flop shifts through its inverting output
-and in A5 no inverter sits between two elements, so a chain inverts when its
-length is odd. The hand-off files give each
-chain's elements in order from ``scan_in``, by instance and cell, with the
-inversion at each element's scan input. The table below comes from
-``scripts/handoff_scan.py`` on the chains of A5 with B9 in H1.
+The 24 chains run from ``scan_in[n]`` to ``scan_out[n]``, and chain 4b + i
+passes through chain i of bank b. A chain holds, in order:
 
-.. list-table::
+1. the ``scan_in`` port and its input buffer,
+2. the bank's chain, which ends on the bank's closing lockup latch,
+3. the top's flops, grown from the bank's ``scan_out`` pin,
+4. the ``scan_out`` port.
+
+The closing latch is a DLLx1, open while clk is low, so the top's flop after
+it gets half a cycle of hold. A latch adds no shift cycle, so a chain's length
+is its number of flops. Every flop shifts through its inverting output and no
+inverter sits between two elements, so a chain inverts when its length is odd.
+In A6, 19 of the 24 ``scan_in`` ports had no input buffer, because the flow's
+port buffering skips a port that reaches only a macro. The stitch now adds the
+buffer itself, which no layout has yet.
+
+Chain 0's top part begins with the TAP's flops (68 in A6), the falling-edge
+TDO flop first, right behind bank 0's closing latch. A lockup latch on the
+TAP's clock branch (``scan_lockup_tck``) follows them, and then the top's other
+flops. The TDO flop is a full stage although the latch ahead of it opens on the
+same edge, because the latch holds its value through the high phase. That
+rests on the hold check at the falling edge, which sign-off times in shift mode
+(+64.6 ps at FF in A6).
+
+The hand-off files give each chain's elements in order from ``scan_in``, by
+instance and cell, with the inversion at each element's scan input. The table
+below comes from ``scripts/handoff_scan.py`` in the hand-off build on B10 and
+A6. The rebuild's top flops may differ in number.
+
+.. list-table:: Scan chains in run A6
    :header-rows: 1
+   :widths: 34 12 12 12 12 18
 
-   * - chain
-     - scan_in
-     - scan_out
+   * - chains
+     - bank flops
+     - top flops
      - length
      - lockup latches
      - inverting
    * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 1,119
-     - 3
-     - yes
-   * - 1
-     - ``scan_in[1]``
-     - ``scan_out[1]``
-     - 1,119
-     - 2
-     - yes
-   * - 2
-     - ``scan_in[2]``
-     - ``scan_out[2]``
-     - 1,119
-     - 2
-     - yes
-   * - 3
-     - ``scan_in[3]``
-     - ``scan_out[3]``
-     - 1,119
-     - 2
-     - yes
-   * - 4
-     - ``scan_in[4]``
-     - ``scan_out[4]``
-     - 1,119
-     - 2
-     - yes
-   * - 5
-     - ``scan_in[5]``
-     - ``scan_out[5]``
-     - 1,119
-     - 2
-     - yes
-   * - 6
-     - ``scan_in[6]``
-     - ``scan_out[6]``
-     - 1,119
-     - 2
-     - yes
-   * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-     - 1,119
-     - 2
-     - yes
-   * - 8
-     - ``scan_in[8]``
-     - ``scan_out[8]``
-     - 1,119
-     - 2
-     - yes
-   * - 9
-     - ``scan_in[9]``
-     - ``scan_out[9]``
-     - 1,119
-     - 2
-     - yes
-   * - 10
-     - ``scan_in[10]``
-     - ``scan_out[10]``
-     - 1,119
-     - 2
-     - yes
-   * - 11
-     - ``scan_in[11]``
-     - ``scan_out[11]``
+     - 763
+     - 355 (68 of the TAP)
      - 1,118
      - 2
      - no
-   * - 12
-     - ``scan_in[12]``
-     - ``scan_out[12]``
+   * - 1, 4, 5, 8, 9, 12, 13, 16, 17, 20, 21
+     - 763
+     - 355
      - 1,118
-     - 2
+     - 1
      - no
-   * - 13
-     - ``scan_in[13]``
-     - ``scan_out[13]``
+   * - 2, 3, 6, 7, 10, 11, 14, 15, 18, 19, 22
+     - 762
+     - 356
      - 1,118
-     - 2
-     - no
-   * - 14
-     - ``scan_in[14]``
-     - ``scan_out[14]``
-     - 1,118
-     - 2
-     - no
-   * - 15
-     - ``scan_in[15]``
-     - ``scan_out[15]``
-     - 1,118
-     - 2
-     - no
-   * - 16
-     - ``scan_in[16]``
-     - ``scan_out[16]``
-     - 1,118
-     - 2
-     - no
-   * - 17
-     - ``scan_in[17]``
-     - ``scan_out[17]``
-     - 1,118
-     - 2
-     - no
-   * - 18
-     - ``scan_in[18]``
-     - ``scan_out[18]``
-     - 1,118
-     - 2
-     - no
-   * - 19
-     - ``scan_in[19]``
-     - ``scan_out[19]``
-     - 1,118
-     - 2
-     - no
-   * - 20
-     - ``scan_in[20]``
-     - ``scan_out[20]``
-     - 1,118
-     - 2
-     - no
-   * - 21
-     - ``scan_in[21]``
-     - ``scan_out[21]``
-     - 1,118
-     - 2
-     - no
-   * - 22
-     - ``scan_in[22]``
-     - ``scan_out[22]``
-     - 1,118
-     - 2
+     - 1
      - no
    * - 23
-     - ``scan_in[23]``
-     - ``scan_out[23]``
-     - 1,118
-     - 2
-     - no
+     - 762
+     - 355
+     - 1,117
+     - 1
+     - yes
 
-In A5 chain 0 begins with the TAP's registers, the falling-edge TDO register
-first.
-The gate-level flush of both final netlists shifted a random stream through
-every chain and out again (``scripts/gate_sim.py``). No ATPG has been run, so
-the stuck-at coverage of the chains is not measured.
+The gate-level flush (``scripts/gate_sim.py``) shifts a random stream through
+every chain and compares the shift count and polarity of each ``scan_out`` with
+the hand-off file. Its latch models carry a 1 ps output delay, because at zero
+delay bank 0's closing latch raced the TDO flop and chain 0 read one cycle
+short. With that delay all 24 chains of A6's and B10's netlists pass at the
+lengths above. No ATPG has been run, so the stuck-at coverage of the chains is
+not measured.
 
 TAP in the chip's chain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,18 +529,21 @@ in *elorn-esu ports and registers*, section TAP.
    lowest bit that mismatched in it. A good macro reads fail 0 and the good
    signature.
 
-In the gate-level run of both final netlists the bench held bit 46 of address
-0xA7 of SRAM 1 in bank 0 stuck at 1, and BIST_STATUS of macro 1 read fail 1,
-address 0xA7 and bit 46.
+In the gate-level run of A6's and B10's netlists the bench held bit 46 of
+address 0xA7 of SRAM 1 in bank 0 stuck at 1, and BIST_STATUS of macro 1 read
+fail 1, address 0xA7 and bit 46.
 
 
 Signed off and open
 -------------------
 
-Nothing is signed off. The figures above come from the first full pass, runs
-B9 (bank) and A5 (top, with B9's views), and from the rerun of the top's failed
-checks on the same layout, as recorded in the project's run records. The views
-come from H1, the first ``make handoff`` on those results.
+The bank passes sign-off. ``esu_bank`` gives SIGNOFF PASS in run B10, with 28
+checks passing, and again under ``signoff run --release`` with 29. The top
+does not. Run A6 on B10's views gives SIGNOFF FAIL, and under ``--release`` 27
+checks pass while ir, slack and electrical fail. The flat checks over both
+levels miss the clock insertion, the skew and a few paths. Neither level comes
+from a clean rebuild. The clean rebuild now running will replace the figures
+below.
 
 .. list-table::
    :header-rows: 1
@@ -643,31 +552,46 @@ come from H1, the first ``make handoff`` on those results.
    * - item
      - state
    * - function, bench, coverage, mutants
-     - passed in B9 and A5
-   * - scan flush and BIST on the final netlists
-     - passed
+     - Passed in B10 and A6.
+   * - equivalence, RTL, structure and crossings at the top
+     - Passed in A6.
    * - routing, DRC deck, LVS
-     - passed in B9 and A5 (the DRC deck on a share of the windows)
-   * - setup and hold
-     - open: the top misses setup by 52 ps at SS on the ring from bank 3 to
-       bank 4 and hold by 331 ps in shift and capture into the TAP's
-       registers, and the bank misses setup by 0.5 ps on one endpoint
+     - Passed in B10 and A6, with no overflow and no marker. The DRC deck ran
+       on 36 of 130 windows of the bank and 245 of 1,225 of the top.
+   * - scan flush and BIST on the final netlists
+     - Passed on A6 and B10, with all 24 chains at full length.
+   * - hand-off views
+     - Built on B10 and A6, and the check passed all 47 items.
+   * - setup
+     - Open. The top misses by 38.8 ps at SS on 45 endpoints from the
+       transport to column 2's aligner port registers (A6). The cause is the
+       clock balance between the columns (section Clock), which the flow now
+       corrects, checked only at the tree in trial A7.
+   * - hold
+     - Open. The top misses by 7.6 ps at FF on 4 scan paths between column 2's
+       port registers (func, mbist) and by 11.5 ps at FF in shift and capture
+       on the TAP's start toggle into its synchronizer (A6). The flow now
+       repairs hold with ``test_mode`` at 1 as well, which no layout has yet.
    * - flat clock insertion and skew
-     - open, as in section Clock
-   * - IR drop
-     - open, an estimate (section Supply)
+     - Open, as in section Clock.
    * - slew
-     - open: bank pass stage at 365 ps, and ``test_mode`` at 1.665 ns
-   * - equiv and rtl at the top
-     - open: the stitch rewires the 24 bank scan inputs, which the check takes
-       as changed macro inputs, and A5's TAP controller was recoded to one-hot
-   * - top layout against the frozen RTL
-     - open: A5 predates the binary TAP controller and the trimmed bank clock
-       strings, and must be rebuilt
-   * - supply terminals of the top
-     - open (section Supply)
+     - Open. Slew reaches 466 ps against 320 ps on 48 pins of column 2's
+       aligners at SS (A6). Repair at the top now keeps the bank's slew
+       margin.
+   * - scan input buffers
+     - Open. In A6, 19 ``scan_in`` ports had none (section Scan chains).
+   * - IR drop
+     - Open. VDD drops 2.09% against 1.8% at the workload (A6), an estimate. The
+       grid with two straps under each pad is not measured.
+   * - scan hops
+     - Open. The top's chains have 53 hops over 30 um, the longest 82.2 um
+       (A6).
+   * - ECO stage
+     - Open. The stage has not completed a repair on a routed level.
    * - stuck-at coverage
-     - not measured, no ATPG run
+     - Not measured, because no ATPG has been run.
    * - timing models
-     - inputs exact, outputs optimistic by up to 28.9 ps at SS (section Model
-       accuracy)
+     - The outputs are optimistic by up to 33.5 ps at SS, and the ``scan_in``
+       arcs are not traced (section Model accuracy).
+   * - clean rebuild and release of the top
+     - The rebuild is running, and the top has no release.

@@ -377,10 +377,12 @@ in each bank. A bank declares its chains as ``scan_in[3:0]`` and
 ``scan_out[3:0]``, which the RTL leaves unconnected (``scan_out`` tied to
 zero), and the chains exist from stitching on. Chain 4b+i runs as follows:
 
-1. From ``scan_in[4b+i]`` through top flops near the pins and along the spine.
-2. Through a lockup latch into chain i of bank b.
-3. Through a lockup latch at the end of that chain, inside the bank.
-4. Through top flops back to ``scan_out[4b+i]``.
+1. From ``scan_in[4b+i]`` through an input buffer into chain i of bank b, so
+   that the bank's ``scan_in`` keeps its driver from the RTL.
+2. Through that chain, which ends on a lockup latch inside the bank.
+3. Through top flops drawn from the bank's region to ``scan_out[4b+i]``. In
+   chain 0 the TAP's flops come first, followed by a lockup latch on the TCK
+   branch.
 
 A lockup latch sits wherever a chain crosses between partitions, into the top,
 or between clock branches. The four chains of a bank have equal lengths, and
@@ -395,9 +397,13 @@ The chains are stitched after global placement and ordered again after
 detailed placement, by ``flow/scripts/scan_stitch.tcl`` with the order from
 ``scan_stitch.py``. Each segment grows from its pin by taking the free flop
 nearest its tail, and the segments of a level grow in turn so that their
-lengths stay equal. The TAP's flops lead chain 0, with the falling-edge TDO
-flop first, and a lockup latch on the TCK branch follows them. Lockup latches
-are DLLx1, open while their clock is low. Every flop is an SDFH or SDFL with
+lengths stay equal. Chain 0's top part begins with the TAP's flops, the
+falling-edge TDO flop first, right after bank 0's closing latch, and a lockup
+latch on the TCK branch follows them. Lockup latches are DLLx1, open while
+their clock is low. The bank's closing latch holds its last flop's value
+through the high phase, so the TDO flop after it is a full stage, provided
+its hold check at the falling edge is met, which sign-off times in shift
+mode. Every flop is an SDFH or SDFL with
 QN only, so a chain inverts once per flop.
 
 BIST
@@ -491,8 +497,9 @@ most 600 ps from the pin and skew at most 100 ps, measured flat over both
 levels at every corner. Most loads are in the banks, far from the pin, so the
 top's distribution is drawn by hand rather than left to the tree builder:
 
-- A trunk of LVT BUFx24 buffers runs from the pin up the west column on M7
-  and east along the spine's centre line on M6, one buffer every 130 to 150 um.
+- A trunk of LVT BUFx24 buffers runs from the pin up the west column and
+  east along the spine's centre line, one buffer every 130 to 150 um. The
+  router takes it on M5 and M6 (run A6).
   Stage delays were read from the library with their wire: a BUFx24 with 60 um
   of M5 takes 42 ps at SS, and with 150 um of M6 about 69 ps, so long stages
   reach the far bank in four stages.
@@ -501,8 +508,10 @@ top's distribution is drawn by hand rather than left to the tree builder:
   the same layer as a trunk stage, so that every tap sees the same stages and
   the taps track each other across corners. A stage without its wire is faster
   and would leave a tap 40 to 70 ps early at SS.
-- A bank's clock pin is driven from its column's tap by a string of two
-  buffers. Each bank's own tree has a fixed insertion of at most 210 ps at SS.
+- A bank's clock pin is driven from its column's tap by a buffer beside the
+  pin, and the balance after the tree adds stages at the tap where a bank is
+  early. Each bank's own tree was planned at 210 ps of insertion at SS and
+  measures 235 ps (run B10).
   Its timing view of every corner carries its insertion as
   ``max_clock_tree_path``, since each view is written in a session of its own
   corner.
@@ -837,6 +846,8 @@ whose pins lie at the other end of the column because the north row is
 rotated. At 70% use of M4 and M6 that needs a spine of 54 um, which with the
 2:1 outline gives a die of 464.40 x 232.20 um and a west column of 92.95 um.
 The bank's die is 118.10 x 88.02 um. The record of that run gives the figures.
+At RTL freeze the outline was fixed from the first full pass's areas at
+488.160 x 244.080 um for the top and 126.036 x 93.960 um for the bank.
 
 The following sizes are planned estimates, to be reset by trial synthesis:
 

@@ -354,3 +354,73 @@ Not done in this pass
 - The four-state run was not repeated, since the RTL did not change.
 - The top's hold buffers were not reduced, and the top's IR, slew and setup misses need another
   top run with the fixes committed after A6 (scan input buffers, net names) and the causes above.
+
+Clock balance between columns (trial A7 and the clean rebuild)
+--------------------------------------------------------------
+
+A6's setup miss was read again path by path. The worst path launches in column 0's register group
+and is captured in column 2's, and the capture clock arrives 116 ps before the launch clock
+(signoff ``timing/func/SS/setup.rpt``)::
+
+    0.6305 ^ clkbuf_leaf_84_clk_group_column0/Y (BUFx24_ASAP7_75t_L)     launch, column 0
+    1.4578 ^ clkbuf_4_10__f_clk_group_column2/Y (BUFx24_ASAP7_75t_L)     capture, column 2 (+943)
+             -0.0388   slack (VIOLATED)
+
+The trunk itself was not at fault. Read with A6's extracted parasitics and with the flow's
+placement estimate on the same database, the trunk's nodes agree within 10 to 20 ps
+(``clkbuf_trunk_4/A`` 286.6 ps against 298.7 ps at SS). The arrivals at the sinks were then
+grouped by the net that drives them:
+
+.. list-table:: Clock arrival at SS on A6, extracted parasitics (ps)
+   :header-rows: 1
+
+   * - sinks
+     - arrival
+   * - bank pins, columns 0 / 1 / 2
+     - 411 / 346 / 362
+   * - column 0 registers (2,428)
+     - 623 to 666
+   * - column 1 registers (894)
+     - 586 to 614
+   * - column 2 registers (141)
+     - 584 to 589
+   * - west registers (5,000)
+     - 577 to 618
+
+The balance after the tree had brought each register group to its own column's banks only, while
+the bank pins themselves spread by 65 ps: column 0's banks hang at the far end of a padding stage
+that drives a full pitch of wire to four loads. So the registers followed their banks, and column 0
+clocked 60 to 80 ps after column 2. The transport registers sit in column 0's group and the
+aligners' port registers in column 2's, which is the whole of the miss. The earlier reading of
+this miss, that the aligner logic needs a pipeline register, is withdrawn: with both groups clocked
+together, less the reconvergence credit, the path would have about +54 ps at SS, and no RTL change
+was made.
+
+The fix (``flow/scripts/clock_trunk.tcl``) first brings the six bank pins to the latest of them,
+by stages on each bank's string and the size of its last buffer, and then every register group to
+the common arrival of the banks' registers, each stage change sized by the delay that the previous
+one gave. Trial A7 (the committed flow of acc2ded, placed and built to the tree in a build folder
+of its own) read at the tree, with the flow's estimate at SS:
+
+.. list-table:: After the tree, flow estimate at SS (ps)
+   :header-rows: 1
+
+   * - sinks
+     - A6
+     - A7
+   * - bank pins
+     - 349.6 to 429.0
+     - 428.8 to 441.4
+   * - column 0 / 1 / 2 registers, mean against the bank registers
+     - -8.3 / +7.3 / -5.2 against their own column's banks
+     - -8.2 / -6.0 / -21.5 against all six
+   * - all top registers
+     - 581 to 668
+     - 626 to 674
+
+Column 2's group stops 21.5 ps early because one more stage of its string gives +2.8 ps and the
+rule stops only between one stage early and on time; that is left as it is. The price is
+insertion: the banks' pins now wait for the latest, about 430 ps at SS, so the registers sit near
+665 ps against the limit of 600 ps. The trunk from the SW corner pin to the far column takes about
+290 ps over five stages of 135 um, and the bank's own tree 235 ps, so the limit cannot be met with
+this trunk's wire; wider trunk wires are the next step and were not tried.

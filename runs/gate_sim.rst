@@ -210,3 +210,36 @@ Not checked
 - The simulation has no delays, so it says nothing about hold in shift or about the lockup
   latches' timing. Those are left to static timing in the shift mode.
 - Capture cycles (``scan_en`` low in test mode) are not simulated.
+
+Latch outputs delayed (A6 netlists)
+-----------------------------------
+
+The flush of A6's final netlists measured chain 0 at 1,117 for its 1,118 elements. In chain 0 the
+TAP's falling-edge TDO flop follows bank 0's closing lockup latch (DLLx1, open while clk is low).
+Static timing in shift mode gives the hold check from the latch's opening at the falling edge to
+that flop +64.6 ps at FF, so in silicon the flop takes the value the latch held through the high
+phase and is a full stage. The Yosys latch model updates at once (``always @*`` with a blocking
+assignment), so at zero delay the latch's new value reached the flop in the same time step. The
+models written from Liberty now give every latch output a 1 ps delay (``#1ps``: the models take
+the benches' 1 ns unit, and a bare ``#1`` would have outlasted the BIST clock). Flops update by
+non-blocking assignment and are left without delay; with every flop delayed as well, one BIST run
+took 1,359 s against 15 s.
+
+::
+
+    cell models: 576 from Liberty (18 latches with a 1 ps output delay), 30 clock gates, ...
+    chain0   scan_in[0]   scan_out[0]   1118      1118      no       no        pass
+    ...
+    chain23  scan_in[23]  scan_out[23]  1117      1117      yes      yes       pass
+    PASS  scan flush elorn_esu
+
+The rewrite stops with an error when a latch model's output has no single ``assign`` to delay,
+seen on ``tests/cases/cell_models_latch_without_assign.v``::
+
+    gate_sim.CheckError: tests/cases/cell_models_latch_without_assign.v: output Q of latch model
+    DLLx1_ASAP7_75t_R has 0 assigns, expected 1
+
+The run was ``python3 scripts/gate_sim.py scan --level elorn_esu --out
+build/gatesim/latch_delay_scan --jobs 2`` on A6 and B10. The bank's flush and BIST were run with
+every flop and latch delayed and passed (bank flush, BIST on good memories); with only the latches
+delayed they run again in the clean rebuild's ``make signoff``.

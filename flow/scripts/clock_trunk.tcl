@@ -243,7 +243,8 @@ proc clock_trunk_build {} {
     }
 
     # BANK STRINGS
-    # Each bank pin hangs on its column's tap through two stages, the first beside the tap
+    # Each bank pin hangs on its column's tap through one stage beside the pin; the balance after the
+    # tree adds stages at the tap to an early bank
     foreach entry $::bank_clock_pins {
         lassign $entry inst
         set pin [trunk_center [[$inst findITerm clk] getBBox]]
