@@ -54,9 +54,13 @@ proc eco_status {label} {
     return $miss
 }
 
+# Extraction re-encodes every signal wire and drops the router's patch shapes: written after it, the
+# clean rebuild's bank read 15,190 M2 minimum-area and 3,040 M3 corner-spacing misses in sign-off.
+# With nothing to repair the input is copied, and after a repair the database is written before
+# the closing extraction.
 if {![eco_status before]} {
-    puts "eco: nothing to repair, the database is written unchanged"
-    write_db $::env(ECO_ODB_OUT)
+    puts "eco: nothing to repair, the database is copied unchanged"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
     exit 0
 }
 
@@ -124,7 +128,7 @@ detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -ver
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+write_db $::env(ECO_ODB_OUT)
 
 eco_extract
 eco_status after
-write_db $::env(ECO_ODB_OUT)
