@@ -52,7 +52,7 @@ BANK_FINAL = $(BANK_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 CHECKS = $(BUILD)/checks
 
-.PHONY: signoff layout signoff-bank signoff-top own-checks
+.PHONY: signoff layout signoff-bank signoff-top own-checks ir-scaling
 
 layout:
 	$(MAKE) bank-eco
@@ -77,7 +77,6 @@ own-checks:
 	python3 scripts/gate_sim.py all --out $(BUILD)/gatesim/final || status=1; \
 	python3 scripts/flat_timing.py --jobs 3 --out $(BUILD)/flat_timing || status=1; \
 	openroad -python -exit scripts/check_physical.py --out $(CHECKS)/physical.json || status=1; \
-	python3 scripts/ir_scaling.py esu_bank elorn_esu --out $(CHECKS)/ir_scaling.json || status=1; \
 	bash scripts/four_state.sh --out $(BUILD)/four_state || status=1; \
 	openroad -python -exit scripts/outline.py $(BANK_FINAL) $(TOP_FINAL) --out $(CHECKS)/outline.json || status=1; \
 	openroad -python -exit scripts/hold_buffers.py $(BANK_FINAL) --out $(CHECKS)/hold_buffers_esu_bank.json || status=1; \
@@ -85,6 +84,12 @@ own-checks:
 	openroad -python -exit scripts/spine_area.py $(TOP_RESULTS)/3_place.odb --out $(CHECKS)/spine_area.json || status=1; \
 	exit $$status
 
+# The drop at 1.25 times the workload scales sign-off's reports, so it runs after both levels
+ir-scaling:
+	mkdir -p $(CHECKS)
+	python3 scripts/ir_scaling.py esu_bank elorn_esu --out $(CHECKS)/ir_scaling.json
+
 signoff: layout
 	$(MAKE) -k -j3 signoff-bank signoff-top own-checks handoff; status=$$?; \
+	$(MAKE) ir-scaling || status=1; \
 	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status
