@@ -47,7 +47,8 @@ ci: check-function check-mutants check-early check-floorplan
 # Both levels from RTL to GDS, sign-off at each, and the project's own checks. It runs outside CI
 # and goes on past a failing step, so that one run shows every miss; the exit status is that of
 # the worst step. Run it without -j: the flow's makefile loses its floorplan rule in a parallel
-# make from an empty folder. The four steps after the layout run three at a time.
+# make from an empty folder. After the layout the bank is signed off, and then the top's sign-off, the
+# own checks and the hand-off build run side by side.
 BANK_FINAL = $(BANK_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 CHECKS = $(BUILD)/checks
@@ -89,7 +90,9 @@ ir-scaling:
 	mkdir -p $(CHECKS)
 	python3 scripts/ir_scaling.py esu_bank elorn_esu --out $(CHECKS)/ir_scaling.json
 
+# The top's power and IR checks read the bank's sign-off report, so the bank is signed off first
 signoff: layout
-	$(MAKE) -k -j3 signoff-bank signoff-top own-checks handoff; status=$$?; \
+	$(MAKE) signoff-bank; status=$$?; \
+	$(MAKE) -k -j3 signoff-top own-checks handoff || status=1; \
 	$(MAKE) ir-scaling || status=1; \
 	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status

@@ -424,3 +424,110 @@ insertion: the banks' pins now wait for the latest, about 430 ps at SS, so the r
 665 ps against the limit of 600 ps. The trunk from the SW corner pin to the far column takes about
 290 ps over five stages of 135 um, and the bank's own tree 235 ps, so the limit cannot be met with
 this trunk's wire; wider trunk wires are the next step and were not tried.
+
+Clean rebuild C1
+----------------
+
+``make signoff`` ran on a clone of the repository with ``build/`` linked to an empty folder, with
+eight flow threads and ``SIGNOFF_CORES=6``. How it ran, step by step:
+
+- The bank's layout steps (``make bank-eco bank-finish bank-views``) ran first at a21bcd2. Detailed
+  routing was killed once by the kernel when a gate-level build beside it took 33 GB, and was
+  started again from its global route.
+- The clone then moved to acc2ded and later to 4f321dc. Between those commits only the top's
+  files, the ECO script, the scan rule and the Makefile changed. ``make signoff`` rebuilt the
+  bank's ECO step, its finish and its views, and the top from synthesis. The first attempt under
+  ``make -j3`` stopped in the flow's own makefile ("No rule to make target ...
+  2_1_floorplan.sdc"); plain ``make signoff`` then ran.
+- The top's ECO step stopped at its first repair (below). The top's finish and the four steps
+  after the layout (``signoff-bank signoff-top own-checks handoff`` under ``-j3``) were then run
+  by hand with the same targets.
+
+The bank's routed database is byte-identical to B10's (``5_2_route.odb`` sha1 9949d2fc,
+``5_3_fillcell.odb`` 9b50d848), so the flow repeats exactly at eight threads. The top's global
+route is identical to trial A7's (1,142,853 of demand, no overflow).
+
+Bank: a fault of the ECO step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    eco: before setup 9.0 ps, hold 16.7 ps, 0 slew and 0 capacitance misses
+    eco: nothing to repair, the database is written unchanged
+    SIGNOFF FAIL esu_bank (not signed off): 26 passed; failed: routing, drc, lvs
+
+    routing rules/Min_Area/M2 | 15190 in .../routing/violations.txt
+    routing rules/Corner_Spacing/M3 | 3040 ...
+    drc rule/V1.M2.EN.2 | 11894 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The ECO step had nothing to repair, but it wrote the database after ``extract_parasitics``, which
+re-encodes every signal wire. A DEF of the database before and after the step shows the router's
+patch shapes (``NEW M2 ( ... ) RECT ( ... )``) gone: 902,012 lines against 317,620. B10 had been
+signed off before the ECO step existed, so this path had never reached sign-off. The step now
+copies its input when there is nothing to repair, and after a repair it writes the database before
+its closing extraction (de48db6). Run on the clean rebuild's bank database, the step now gives a
+file with the same sha1 as its input, which is B10's signed-off routed database. The bank's
+sign-off of C1 itself stays failed; B10 stands for it only through that identity.
+
+Top: the ECO step stops in repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    eco: before setup -53.5 ps, hold 2.1 ps, 3 slew and 0 capacitance misses
+    eco: before test-mode hold 2.1 ps
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+        'u_front_end/g_column\[2\].u_align_column/_09090_/Y' ...
+
+After ``global_route -start_incremental`` the resizer estimates a changed net from its global
+route, and the routed database keeps none. A trial on a copy, with the flow's guides read first
+(``read_guides``), stopped the same way on another net, so that change was not kept. The ECO step
+has still not completed a repair on any level. Running the repairs before the incremental global
+route, or routing globally again first, are the next things to try.
+
+Top and flat figures
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Top and flat timing, A6 against C1 (ps)
+   :header-rows: 1
+
+   * - check
+     - A6
+     - C1
+   * - top setup at SS, func and mbist
+     - -38.8 (45 endpoints)
+     - -53.5 (column 2's aligner port registers)
+   * - top hold at FF, func and mbist
+     - -7.6
+     - -0.1
+   * - top hold at FF, shift and capture
+     - -11.5 (TAP start toggle)
+     - -0.1
+   * - top slew at SS
+     - 466 on 48 pins
+     - 340 on 3 pins of column 2's aligners
+   * - flat setup at SS / hold at FF
+     - -38.8 / -11.5
+     - -53.5 (155 endpoints) / -3.3 (one path in func, -2.6 in capture)
+   * - flat insertion SS / TT / FF
+     - 570-730 / 455-589 / 386-509
+     - 603-744 / 483-599 / 414-520
+   * - flat skew SS / TT / FF
+     - 160 / 134 / 124
+     - 141 / 116 / 106
+   * - top hold buffers
+     - 10,431
+     - 10,130
+
+The setup miss has the same pair of groups as A6. Read with the extraction of the ECO step, the
+bank pins spread 392.5 to 421.7 ps (columns 2 against 0 and 1) and the register groups 603 to 667
+ps, column 2's lowest (603 to 622). At the tree the estimate had all six bank pins within 6 ps and
+column 2's group 21.5 ps early, so routing moved column 2's branch by about 30 ps more than the
+estimate did, on top of the group left early. The 5% derate on about 450 ps of clock path that
+the two groups do not share costs another 45 ps. So the balance needs the routed branch delays:
+the next step is to balance on a global route's parasitics, or to move the aligners' port
+registers onto column 0's branch, and not to add stages by estimate.
+
+At FF bank 1's registers arrive 26 ps before bank 0's (427.8 against 454.0 ps at the earliest),
+where at SS they are within 1.2 ps. Bank 1's pin reaches the latest bank through four stages beside
+its tap, which scale with the corner, while bank 0's path is mostly wire, which does not.

@@ -16,3 +16,7 @@ esu_bank,route,-0.0005,-0.0005,0.0126,0,0,4583,ad63ce5
 elorn_esu,route,-0.052,-0.266,-0.331,0,,,48b19b5 (signed off with the views of ad63ce5 and c0b8f23 constraints)
 esu_bank,route,0.0066,0.000,0.0158,0,0,4436,a68f9f2 (run B10; SIGNOFF PASS)
 elorn_esu,route,-0.0388,-0.446,-0.0115,0,0,9302,00bf39c (run A6 with B10 views; finish of dfc3128)
+elorn_esu,cts,,,,,,,acc2ded (trial A7 to the tree; estimate: bank pins within 6 ps)
+elorn_esu,grt,0.0001,0.000,,0,,,acc2ded (trial A7; flow's estimate after repair)
+esu_bank,route,0.0090,0.000,0.0167,0,0,4436,4f321dc (clean rebuild C1; routed database identical to B10; sign-off failed on routing/drc/lvs after the ECO step wrote it back, fixed in de48db6)
+elorn_esu,route,-0.0535,-2.253,-0.0001,0,0,,4f321dc (clean rebuild C1; ECO stopped at RSZ-0074; finish run by hand)
