@@ -12,20 +12,20 @@ in [doc/interface.rst](doc/interface.rst) and the plan review is in
 
 ![routed top level](runs/elorn_esu_routed.png)
 
-The design is **not signed off**. The bank `esu_bank` gives **SIGNOFF PASS** (run B10, also
-under `--release`, 29 checks). The top `elorn_esu` fails on setup, slew and IR drop (run A6, on
-B10's views; under `--release` 27 checks pass and ir, slack and electrical fail),
-and the flat checks fail on clock insertion, skew and a few paths; every miss is listed below and
-in [signoff/pending](signoff/pending). Neither level comes from a clean rebuild: `make signoff`
-has not yet run from an empty checkout. The record of this pass is
-[runs/closure.rst](runs/closure.rst), and of the first one [runs/first_pass.rst](runs/first_pass.rst).
+The design is **not signed off**. A clean rebuild (run C1: `make signoff` from an empty build
+folder, commits a21bcd2 to 4f321dc, see [runs/closure.rst](runs/closure.rst), section Clean rebuild
+C1) gave SIGNOFF FAIL at both levels. The bank failed on routing, DRC and LVS only because the ECO
+step wrote its unchanged database back after an extraction that drops the router's patch shapes;
+that is fixed (de48db6), and C1's routed bank is byte-identical to run B10's, which gives **SIGNOFF
+PASS** (also under `--release`). The top `elorn_esu` misses setup by 53.5 ps at SS, hold by 0.1 ps
+at FF, slew on 3 pins and IR drop, and the flat checks miss clock insertion and skew; every miss is
+listed below and in [signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
 
-The RTL is frozen at commit b10f8c3. Any later RTL change needs a reason from a report, a review or
-a failing test, named in its commit. None was made in this pass. The column 2 aligners' setup miss
-(runs/closure.rst, placement) is the first report that asks for one: a register between the spine
-broadcast and the aligner logic.
+The RTL is frozen at commit b10f8c3, and no RTL change has been made since. The column 2 aligners'
+setup miss, once read as needing a pipeline register, comes from the clock balance between the
+bank columns (runs/closure.rst, section Clock balance between columns).
 
 ## Outline
 
@@ -39,63 +39,66 @@ limits):
 
 ## Targets and results
 
-Bank figures come from run B10 (flow of a68f9f2, signed off with the configuration of 4b00edf), top
-figures from run A6 (flow of 00bf39c with the finish of dfc3128) on B10's views, and flat figures
-from `scripts/flat_timing.py` on A6 with B10. Function figures come from the sign-off runs of both.
+Top, flat and check figures come from the clean rebuild C1 (flow of 4f321dc), bank timing figures
+from run B10 (flow of a68f9f2), whose routed database C1 rebuilt byte for byte. Function figures
+come from the sign-off runs of B10 and C1. A6 figures are given where they changed.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | spread data, elements per 100 cycles | at least 800 | 800 | bench `test=workload` |
 | one segment, elements per 100 cycles | at least 400 | 400 | bench `test=workload` |
 | latency after the last deposit | at most 96 cycles | 93 | bench |
-| bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off B10, A6 |
+| bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off B10, C1 |
 | coverage, lines / branches | 90% / 90% | 98.4% / 97.8% (bank run) | sign-off B10 |
 | bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | B10 |
-| top setup at SS | 0 ps | -38.8 ps, 45 endpoints (transport to column 2 aligners) | A6 |
-| top hold | 0 ps | -7.6 ps at FF (func, 4 scan paths); -11.5 ps at FF (shift, capture: TAP start toggle) | A6 |
-| flat setup / hold | 0 ps | -38.8 ps SS / -11.5 ps FF | flat, A6 with B10 |
-| clock insertion, flat | at most 600 ps | 570 to 730 ps SS, 455 to 589 TT, 386 to 509 FF | flat |
-| clock skew, flat | at most 100 ps | 160 ps SS, 134 ps TT, 124 ps FF | flat |
-| clock-pin slew | 60 ps at TT | 36 ps | flat |
-| slew | 320 ps | bank 270 ps; top 466 ps on 48 pins of column 2's aligners | B10, A6 |
+| top setup at SS | 0 ps | -53.5 ps, column 2's aligner port registers from column 0's clock group (A6 -38.8) | C1 |
+| top hold | 0 ps | -0.1 ps at FF in every mode (A6 -7.6 func, -11.5 shift and capture) | C1 |
+| flat setup / hold | 0 ps | -53.5 ps SS (155 endpoints) / -3.3 ps FF (one path) | flat, C1 |
+| clock insertion, flat | at most 600 ps | 603 to 744 ps SS, 483 to 599 TT, 414 to 520 FF | flat, C1 |
+| clock skew, flat | at most 100 ps | 141 ps SS, 116 ps TT, 106 ps FF (A6 160, 134, 124) | flat, C1 |
+| clock-pin slew | 60 ps at TT | 35.9 ps | flat, C1 |
+| slew | 320 ps | bank 270 ps; top 340 ps on 3 pins of column 2's aligners (A6 466 on 48) | B10, C1 |
 | ring hops | close in one cycle | bank sender 139 ps of its 170 ps share; no flat miss on a ring path | B10, flat |
 | SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.2% of cells | `scripts/check_physical.py` |
 | top channels | at most 12 um | 6.01 um | same |
-| hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 -> 10,431 | `scripts/hold_buffers.py` |
-| routing | no overflow, no marker | 0 and 0 at both levels; DRC deck passes at both (on 36 of 130 windows of the bank and 245 of 1,225 of the top) | B10, A6 |
+| hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 -> 10,130 | `scripts/hold_buffers.py`, C1 |
+| routing | no overflow, no marker | 0 and 0 at both levels in the flow; sign-off's routing and DRC pass on B10 and fail on C1's bank after the ECO step's write-back (fixed in de48db6) | B10, C1 |
 | IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 2.09% VDD, VSS within | B10, A6 |
-| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py` |
-| scan hops | 30 um except across a lockup latch | bank 28.8 um; top 53 hops over, longest 82.2 um | same |
-| scan flush and BIST on final netlists | pass | BIST passes with the stuck cell found at its address and bit; flush passes on 23 chains, chain 0 one cycle short | `scripts/gate_sim.py` |
+| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C1 |
+| scan hops | 30 um except across a lockup latch | bank 28.8 um; top 65 hops over, longest 290.3 um (A6 53, 82.2) | same, C1 |
+| scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C1 |
 
 ## Status
 
-Closed in this pass:
+Closed:
 
 - the locked outline and sizes, held by `scripts/check_floorplan.py`;
 - the ring budget (design review T1) and the clock plan's review (rows K1 to K10);
 - bank setup and slew, with a fanout cap for the flow's estimate (runs/wire_rc.rst), and bank hold
   buffers cut by 38%;
 - top equivalence and RTL checks: each bank chain keeps its scan_in driver from the RTL;
-- the top's `test_mode` slew, its VSS drop, its supply ports and its scan_in crossing entry;
-- the hand-off build (`make handoff`): it ran on B10 and A6 and its checker passed 47 of 47 items
-  ([runs/handoff.rst](runs/handoff.rst)); doc/integration.rst still gives the first pass's figures
-  in its body and says so at its head.
+- the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
+- top hold in the test modes (TAP start toggle), by a hold repair with `test_mode` at 1 (C1);
+- chain 0: the TAP's falling-edge TDO flop behind bank 0's closing latch is a full stage, and the
+  gate-level flush, with latch outputs delayed by 1 ps, passes all 24 chains (C1);
+- the clean rebuild's flow repeats B10's bank byte for byte and A7's top global route;
+- the hand-off build (`make handoff`) on C1: its checker passed 47 of 47 items.
 
 Open, with the reason (rows in [signoff/pending](signoff/pending)):
 
-- top setup -38.8 ps: column 2's aligner logic follows the spine broadcast in the same cycle, and
-  binding it to its own column made the path 930 ps too long; it needs a pipeline register (RTL);
-- clock: the hand-drawn trunk read 30 ps of skew on its estimate but 160 ps flat once routed, with
-  730 ps of insertion; the cause has not been traced;
-- top hold at FF on four scan paths and on the TAP's start toggle in the test modes;
-- top slew on 48 pins of column 2's aligners, and 19 scan_in ports without an input buffer (the
-  stitch adds one from now on);
-- top VDD drop 2.09% against 1.8%;
-- 53 scan hops over 30 um at the top, and chain 0 one cycle short in the gate-level flush;
-- the ECO stage converged in a forced trial on B10 but was stopped by its time limit, so it has not
-  completed a repair;
-- no clean rebuild and no release of the top.
+- top and flat setup -53.5 ps at SS: the bank pins and register groups are now balanced to one
+  target, but on the flow's estimate, and column 2's branch routes about 40 ps early; the 5% derate
+  on 450 ps of unshared clock adds 45 ps (runs/closure.rst, Clean rebuild C1);
+- clock insertion 603 to 744 ps at SS against 600 and skew 141 / 116 / 106 ps against 100; the
+  trunk from the corner pin takes about 290 ps and the bank's tree 235 ps;
+- hold -0.1 ps at FF at the top and -3.3 ps flat;
+- slew on 3 pins of column 2's aligners (340 ps);
+- top IR drop (see the IR row);
+- 65 scan hops over 30 um at the top, longest 290.3 um, up from A6 and not traced;
+- the ECO step stops at its first repair at the top (RSZ-0074), so it has not completed a repair
+  on any level; on the bank it had nothing to repair, and it wrote the database back in a form
+  that failed sign-off (fixed in de48db6, not yet in a sign-off run);
+- no sign-off of C1 passes, and no release has been made.
 
 ## Running it
 
@@ -107,16 +110,16 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. On 15 cores it took 22 minutes (a clean clone of 5983db8 with an empty
-HOME; the later commits change documents only).
+`scripts/check_floorplan.py`. On 15 cores it took 22 minutes on a clean clone of 5983db8 with an empty
+HOME; the run on the final commit of this session is given in runs/closure.rst.
 
     make signoff
 
-builds both levels from RTL to GDS with the ECO stage, writes the bank's views, runs `signoff
-run` on both levels, the project's own checks (`own-checks`) and the hand-off build (`handoff`).
-It runs outside CI; from these runs we expect about three hours on eight cores. It has not yet run
-end to end from a clean checkout: runs B10 and A6 were made stage by stage with the same targets,
-and the own checks were run one by one with the commands that `own-checks` holds. The flow stages are also
+builds both levels from RTL to GDS with the ECO stage, writes the bank's views, signs off the bank
+and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
+(`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
+Its first run from an empty folder (C1, about four hours on eight cores) is recorded in
+runs/closure.rst with the steps that were run by hand after the top's ECO step stopped. The flow stages are also
 reachable one at a time with `make -f flow/flow.mk bank-synth ... bank-finish
 bank-views top-synth ... top-finish`. `build/` may be a link to a cache folder;
 everything in it is rebuilt from committed files.
