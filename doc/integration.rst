@@ -14,9 +14,15 @@ The design is not signed off. The figures below come from run B10 of the bank,
 run A6 of the top on B10's views and the hand-off build on both, as recorded in
 *Closure pass: runs B10 and A6* and *Hand-off build on runs B10 and A6*. Since
 A6 the flow has changed the clock balance between the bank columns, the supply
-straps, the hold repair in the test modes and the scan input buffers. A clean
-rebuild with these changes (``make signoff`` from an empty checkout) is
-running, and its figures will replace those of A6 and B10 in these notes.
+straps, the hold repair in the test modes and the scan input buffers. The clean
+rebuild C1 (``make signoff`` from an empty folder) was built with these changes.
+Its figures for the integrator are, at the top and flat: clock insertion from
+the clk pin 603 to 744 ps at SS, 483 to 599 ps at TT and 414 to 520 ps at FF,
+skew 141, 116 and 106 ps, setup -53.5 ps at SS and hold -3.3 ps at FF. The
+hand-off build on C1 passed its 47 checks, with the model's clock-to-output
+optimistic by up to 30.4 ps at SS. The sections below still give A6's figures
+where C1's have not been read into them, and the README's targets table gives
+C1's.
 
 
 Views
