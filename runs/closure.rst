@@ -531,3 +531,35 @@ registers onto column 0's branch, and not to add stages by estimate.
 At FF bank 1's registers arrive 26 ps before bank 0's (427.8 against 454.0 ps at the earliest),
 where at SS they are within 1.2 ps. Bank 1's pin reaches the latest bank through four stages beside
 its tap, which scale with the corner, while bank 0's path is mostly wire, which does not.
+
+IR drop
+~~~~~~~
+
+The top's power and IR checks of C1 stopped on the bank's report, which did not yet exist while
+both ran side by side. They were run again on C1's top once it did (``signoff run
+signoff/elorn_esu.toml --only power,ir --out build/signoff/elorn_esu_ir``)::
+
+    PASS  power        3 of 3 items passed, 284 s
+    FAIL  ir           2 of 3 items passed, 679 s
+            fail pending/*: nothing fails under the pending row elorn_esu:ir: remove the row
+            note: static, with ideal supplies: VDD at the 150 points of power.sources; VSS at the 150 points
+
+The drop is 1.59% on VDD (11.1 mV) and 1.55% on VSS against 1.8%, and the row is gone. With the M9
+straps 3 um off the bump centres each pad covers two straps of either net, and VDD's feed points
+rose from 75 to 150. ``scripts/ir_scaling.py`` on that report and the bank's gives 1.99% and 1.94%
+for the top at 1.25 times the workload (limit 2.25%) and 2.29% and 2.24% stacked with the bank
+(limit 3%). All are estimates on the abstract SRAM model.
+
+Not done in this session
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO step has completed no repair: it stops at RSZ-0074 on the top, and its fix for the bank's
+  write-back (de48db6) has not yet been through a sign-off run of its own.
+- Clock: balance on routed or globally routed parasitics, wider trunk wires for insertion, and
+  the FF spread of the bank pins balanced with buffer stages.
+- The top's scan hops rose to 65 over 30 um (longest 290.3 um) and were not traced.
+- The bank's ``scan_in`` budget in its constraints still assumes a lockup latch at the top, where
+  the top now drives the pin from its port through a buffer. The top model's ``scan_in`` arcs
+  differ from flat timing by up to -212 ps in C1's hand-off build, which may follow from it; not
+  traced.
+- No release: both levels must first pass on one clean rebuild.

@@ -18,7 +18,8 @@ C1) gave SIGNOFF FAIL at both levels. The bank failed on routing, DRC and LVS on
 step wrote its unchanged database back after an extraction that drops the router's patch shapes;
 that is fixed (de48db6), and C1's routed bank is byte-identical to run B10's, which gives **SIGNOFF
 PASS** (also under `--release`). The top `elorn_esu` misses setup by 53.5 ps at SS, hold by 0.1 ps
-at FF, slew on 3 pins and IR drop, and the flat checks miss clock insertion and skew; every miss is
+at FF and slew on 3 pins, and the flat checks miss clock insertion and skew; its IR drop now
+passes (1.59% against 1.8%); every miss is
 listed below and in [signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
@@ -63,7 +64,7 @@ come from the sign-off runs of B10 and C1. A6 figures are given where they chang
 | top channels | at most 12 um | 6.01 um | same |
 | hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 -> 10,130 | `scripts/hold_buffers.py`, C1 |
 | routing | no overflow, no marker | 0 and 0 at both levels in the flow; sign-off's routing and DRC pass on B10 and fail on C1's bank after the ECO step's write-back (fixed in de48db6) | B10, C1 |
-| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 2.09% VDD, VSS within | B10, A6 |
+| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS (A6 2.09% VDD); stacked at 1.25 times 2.29% / 2.24% against 3% | B10, C1 (`--only power,ir`) |
 | scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C1 |
 | scan hops | 30 um except across a lockup latch | bank 28.8 um; top 65 hops over, longest 290.3 um (A6 53, 82.2) | same, C1 |
 | scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C1 |
@@ -78,6 +79,8 @@ Closed:
   buffers cut by 38%;
 - top equivalence and RTL checks: each bank chain keeps its scan_in driver from the RTL;
 - the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
+- top IR drop: each bump pad now covers two M9 straps of its net, and VDD fell from 2.09% to
+  1.59% (C1, an estimate on the abstract SRAM model);
 - top hold in the test modes (TAP start toggle), by a hold repair with `test_mode` at 1 (C1);
 - chain 0: the TAP's falling-edge TDO flop behind bank 0's closing latch is a full stage, and the
   gate-level flush, with latch outputs delayed by 1 ps, passes all 24 chains (C1);
@@ -93,7 +96,6 @@ Open, with the reason (rows in [signoff/pending](signoff/pending)):
   trunk from the corner pin takes about 290 ps and the bank's tree 235 ps;
 - hold -0.1 ps at FF at the top and -3.3 ps flat;
 - slew on 3 pins of column 2's aligners (340 ps);
-- top IR drop (see the IR row);
 - 65 scan hops over 30 um at the top, longest 290.3 um, up from A6 and not traced;
 - the ECO step stops at its first repair at the top (RSZ-0074), so it has not completed a repair
   on any level; on the bank it had nothing to repair, and it wrote the database back in a form
