@@ -532,6 +532,29 @@ At FF bank 1's registers arrive 26 ps before bank 0's (427.8 against 454.0 ps at
 where at SS they are within 1.2 ps. Bank 1's pin reaches the latest bank through four stages beside
 its tap, which scale with the corner, while bank 0's path is mostly wire, which does not.
 
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF FAIL esu_bank (not signed off): 26 passed; failed: routing, drc, lvs
+    SIGNOFF FAIL elorn_esu (not signed off): 23 passed; failed: power, drc, levels, record; open: ir, slack, electrical
+
+The top's power and levels checks stopped on the bank's report (``macro.report: there is no file
+build/signoff/esu_bank/report.json``), and record then found ``power_mw`` unmeasured; the Makefile
+now signs off the bank first. The top's DRC markers lie inside the banks' outlines (for example
+(95.22, 90.02) um in bank 0 and (159.18, 154.11) um in bank 5), the same rules as the bank's own
+run (V1.M2.EN.2, M2.S.6, M3.S.6), so they come from the bank GDS that the ECO step's write-back
+broke. The top's own routing (6 of 6), LVS, equivalence, RTL, crossings, gate-level and mutant
+checks pass. The own checks of C1: ``scan_chains.py`` passes both levels apart from the listed
+hops; ``gate_sim.py`` passes the flush of all 28 chains and both BIST runs; ``flat_timing.py``
+fails on slack and clock as listed; ``check_physical.py``, ``outline.py`` and
+``hold_buffers.py`` pass; ``ir_scaling.py`` failed for want of the top's report and passes on the
+run below. ``outline.py`` crashed (``module 'floorplan' has no attribute 'BANK_ASPECT'``): the
+fixed outline had removed the constant it read. It now takes the aspect ratio of the fixed bank
+core, and on C1's databases it gives a bank die of 124.524 x 92.880 um at 53%, within the fixed
+126.036 x 93.960 um. ``make handoff`` passed its 47 checks.
+
 IR drop
 ~~~~~~~
 

@@ -58,9 +58,10 @@ def main():
     bank = areas(args.bank_odb)
     top = areas(args.top_odb)
 
-    # Bank: cells and SRAMs over the core at the plan's utilization, at the plan's aspect ratio
+    # Bank: cells and SRAMs over the core at the plan's utilization, at the fixed core's aspect ratio
     core_area = (bank["cells_um2"] + bank["macros_um2"]) / plan.UTILIZATION
-    core_width = plan.snap(math.sqrt(core_area * plan.BANK_ASPECT), plan.SITE_WIDTH)
+    aspect = plan.BANK_CORE[0] / plan.BANK_CORE[1]
+    core_width = plan.snap(math.sqrt(core_area * aspect), plan.SITE_WIDTH)
     core_height = plan.snap(core_area / core_width, plan.ROW_HEIGHT)
     bank_die = (core_width + 2 * plan.BANK_MARGIN, core_height + 2 * plan.BANK_MARGIN)
 
