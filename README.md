@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top level](runs/elorn_esu_routed.png)
+![routed top level, run C1](runs/elorn_esu_routed.png)
 
 The design is **not signed off**. A clean rebuild (run C1: `make signoff` from an empty build
 folder, commits a21bcd2 to 4f321dc, see [runs/closure.rst](runs/closure.rst), section Clean rebuild
