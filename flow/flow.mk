@@ -77,14 +77,26 @@ ECO_RUN = ECO_WORK=$(dir $@) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns
     ECO_ODB_IN=$(dir $@)5_3_fillcell.odb ECO_SDC=$(dir $@)5_route.sdc ECO_ODB_OUT=$@ \
     openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco.tcl
 
+# Status 3 is a repair that stopped with an error: the stage has copied the routed database, the
+# layout goes on so that sign-off shows every miss, and eco.failed makes 'make signoff' fail
+define ECO_CHECKED
+	status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	if [ $$status = 3 ]; then touch $(3)/eco.failed; grep '^eco:' $(2); \
+	elif [ $$status != 0 ]; then exit $$status; else rm -f $(3)/eco.failed; fi
+endef
+
+# Flat timing reads hold inside a bank a few picoseconds worse than the bank alone, and sign-off
+# of C1 read the top's hold 0.1 ps short at FF, so the top's ECO repairs hold within 6 ps
+TOP_ECO_HOLD_MARGIN = 6
+
 .PHONY: bank-eco top-eco
 
 $(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(call ECO_RUN,$(BANK_FLOW),M6) > $(BANK_BUILD)/logs/eco.log 2>&1
+	$(call ECO_CHECKED,$(call ECO_RUN,$(BANK_FLOW),M6),$(BANK_BUILD)/logs/eco.log,$(BANK_RESULTS))
 	cp $@ $(BANK_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(call ECO_RUN,$(TOP_FLOW),M7) > $(TOP_BUILD)/logs/eco.log 2>&1
+	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(call ECO_RUN,$(TOP_FLOW),M7),$(TOP_BUILD)/logs/eco.log,$(TOP_RESULTS))
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 bank-eco: $(BANK_BUILD)/floorplan/area.mk

@@ -511,6 +511,21 @@ proc clock_trunk_balance {} {
             set per_stage [expr {max(10.0, abs(($miss - $before) / double($change)))}]
             puts [format "clock_trunk: %s %+d stages, %+.1f ps from the bank registers" $group $change $miss]
         }
+        # The loop stops anywhere up to one short stage early. In the clean rebuild C1 column 2's
+        # group stopped at -21.5 ps where one more stage gave +2.8 ps, and routing took it further
+        # early. So one more stage is tried, and kept when it leaves the group nearer.
+        if {$miss < 0.0} {
+            trunk_change_stages $group 1
+            set trial [trunk_group_miss $group $pins $insertion]
+            if {abs($trial) < abs($miss)} {
+                puts [format "clock_trunk: %s +1 stage, %+.1f ps from the bank registers (nearer than %+.1f)" \
+                    $group $trial $miss]
+                set miss $trial
+            } else {
+                trunk_change_stages $group -1
+                set miss [trunk_group_miss $group $pins $insertion]
+            }
+        }
 
         # The buffer that drives the tree takes the size that leaves the group nearest its banks.
         # Parasitics are estimated again for each size, because timing after a swap alone drifted

@@ -32,7 +32,7 @@ eco_extract
 # Sign-off reads a few picoseconds apart from the flow's constraints, so the stage repairs anything
 # within these margins (ps)
 set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
-set ::eco_hold_margin 3.0
+set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
 
 proc eco_status {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -75,15 +75,31 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# The resizer estimates each net that it changes from its global route, and incremental global
+# routing needs the routes of every net in memory: a routed database keeps only guides, and on the
+# clean rebuild C1 the top's repair stopped at RSZ-0074 ('Failed to build tree from global routes')
+# on the first net it changed, with or without the guides read back. So the design is routed
+# globally again first. Unchanged nets keep their extracted parasitics.
+# A global route or repair that stops with an error leaves the routed database as it was: the stage
+# copies its input, says so, and exits with status 3, which make records as a failed ECO (see
+# flow/flow.mk)
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
-if {[llength [get_ports -quiet tck]]} {
-    set_case_analysis 1 [get_ports test_mode]
+if {[catch {
+    global_route -allow_congestion
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
-    set_case_analysis 0 [get_ports test_mode]
+    if {[llength [get_ports -quiet tck]]} {
+        set_case_analysis 1 [get_ports test_mode]
+        repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
+        set_case_analysis 0 [get_ports test_mode]
+    }
+} message]} {
+    puts "eco: FAILED in global route or repair: $message"
+    puts "eco: the routed database is copied unchanged"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 3
 }
 
 set changed {}
