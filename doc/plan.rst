@@ -395,9 +395,15 @@ chain definitions are handed off with the netlist.
 
 The chains are stitched after global placement and ordered again after
 detailed placement, by ``flow/scripts/scan_stitch.tcl`` with the order from
-``scan_stitch.py``. Each segment grows from its pin by taking the free flop
-nearest its tail, and the segments of a level grow in turn so that their
-lengths stay equal. Chain 0's top part begins with the TAP's flops, the
+``scan_stitch.py``. In the bank each segment grows from its pin by taking the
+free flop nearest its tail, and the segments grow in turn so that their lengths
+stay equal. At the top the hop out of a bank is exempt, because the bank's chain
+ends on its lockup latch, so a chain's top flops need not lie beside its bank.
+The top's flops are halved along the longer side of their spread, and the
+chains by their bank pins along the same side, until each chain has a compact
+region of exactly its length. Each region's path is then grown and improved by
+reversing and moving short runs, with a hop over 30 um priced far above any
+length saved. Chain 0's top part begins with the TAP's flops, the
 falling-edge TDO flop first, right after bank 0's closing latch, and a lockup
 latch on the TCK branch follows them. Lockup latches are DLLx1, open while
 their clock is low. The bank's closing latch holds its last flop's value

@@ -217,6 +217,123 @@ def polish(points, order, start):
     return move_blocks(points, order, start)
 
 
+# TOP REGIONS
+# The hop out of a bank is exempt, because the bank's chain ends on its lockup latch, so a chain's
+# top flops need not lie next to its bank. The flops are halved along the longer side of their
+# spread, and the chains by their pins along the same side, until each chain has one region of
+# exactly its length.
+
+def split_regions(points, pins, targets):
+    regions = [None] * len(targets)
+
+    def split(members, chains):
+        if len(chains) == 1:
+            regions[chains[0]] = members
+            return
+        spread = points[members].max(axis=0) - points[members].min(axis=0)
+        axis = int(spread[1] > spread[0])
+        chains = sorted(chains, key=lambda chain: (pins[chain][axis], pins[chain][1 - axis], chain))
+        half = len(chains) // 2
+        count = sum(targets[chain] for chain in chains[:half])
+        members = members[numpy.lexsort((members, points[members, 1 - axis], points[members, axis]))]
+        split(members[:count], chains[:half])
+        split(members[count:], chains[half:])
+
+    split(numpy.arange(len(points)), list(range(len(targets))))
+    return regions
+
+
+# REGION PATHS
+# A region's path runs between two copies of a free node. Their hops cost the wire from the chain's
+# entry and to its scan_out port, and neither is checked unless the entry is a flop, as the TDO flop
+# is for the TCK flops. A hop over the limit costs LONG_HOP_COST more, which outweighs any length
+# the moves below can save.
+
+LONG_HOP_COST = 1000.0
+
+# Pin to pin a hop can read a little longer than between origins, so one within PIN_MARGIN of the
+# limit costs NEAR_LIMIT_COST more
+PIN_MARGIN = 2.0
+NEAR_LIMIT_COST = 100.0
+
+
+def hop_costs(points, gates, entry, port, checked_entry):
+    size = len(points)
+    distance = numpy.abs(points[:, None, :] - points[None, :, :]).sum(axis=2)
+    cost = numpy.zeros((size + 1, size + 1))
+    cost[:size, :size] = (distance + LONG_HOP_COST * (distance > HOP_LIMIT)
+                          + NEAR_LIMIT_COST * (distance > HOP_LIMIT - PIN_MARGIN))
+    if gates is not None:
+        cost[:size, :size] += GATE_PENALTY * (gates[:, None] != gates[None, :])
+    head = numpy.abs(points - numpy.array(entry, dtype=float)).sum(axis=1)
+    cost[size, :size] = head + (LONG_HOP_COST * (head > HOP_LIMIT) if checked_entry else 0.0)
+    if port is not None:
+        cost[:size, size] = numpy.abs(points - numpy.array(port, dtype=float)).sum(axis=1)
+    return cost
+
+
+def reverse_runs(cost, path):
+    # Reverse a stretch wherever that lowers the cost of the two hops at its ends
+    changed = False
+    for _ in range(50):
+        improved = False
+        for first in range(len(path) - 3):
+            a, b = path[first], path[first + 1]
+            ends = path[first + 2:-1]
+            nexts = path[first + 3:]
+            delta = cost[a, ends] + cost[b, nexts] - cost[a, b] - cost[ends, nexts]
+            pick = int(numpy.argmin(delta))
+            if delta[pick] < -1e-6:
+                last = first + 2 + pick
+                path[first + 1:last + 1] = path[first + 1:last + 1][::-1].copy()
+                improved = changed = True
+        if not improved:
+            break
+    return changed
+
+
+def move_runs(cost, path, longest_run=3):
+    # A run of up to three flops is cut out and put back, either way round, where it costs less
+    changed = False
+    for _ in range(50):
+        improved = False
+        for length in range(1, longest_run + 1):
+            first = 1
+            while first + length < len(path):
+                run = path[first:first + length]
+                before, after = path[first - 1], path[first + length]
+                saved = cost[before, run[0]] + cost[run[-1], after] - cost[before, after]
+                rest = numpy.concatenate((path[:first], path[first + length:]))
+                left, right = rest[:-1], rest[1:]
+                forward = cost[left, run[0]] + cost[run[-1], right] - cost[left, right]
+                backward = cost[left, run[-1]] + cost[run[0], right] - cost[left, right]
+                forward[first - 1] = backward[first - 1] = math.inf
+                slot_forward, slot_backward = int(numpy.argmin(forward)), int(numpy.argmin(backward))
+                if min(forward[slot_forward], backward[slot_backward]) < saved - 1e-6:
+                    if forward[slot_forward] <= backward[slot_backward]:
+                        slot, piece = slot_forward, run
+                    else:
+                        slot, piece = slot_backward, run[::-1]
+                    path[:] = numpy.concatenate((rest[:slot + 1], piece, rest[slot + 1:]))
+                    improved = changed = True
+                first += 1
+        if not improved:
+            break
+    return changed
+
+
+def route_region(points, gates, entry, port, checked_entry=False):
+    size = len(points)
+    cost = hop_costs(points, gates, entry, port, checked_entry)
+    order = grow(points, [numpy.array(entry, dtype=float)], [size], 0.0, gates)[0]
+    path = numpy.array([size] + order + [size])
+    for _ in range(10):
+        reversed_any = reverse_runs(cost, path)
+        if not move_runs(cost, path) and not reversed_any:
+            break
+    return [int(index) for index in path[1:-1]]
+
+
 # PLAN
 # The segments are grown with each slack and polished, and the draw with the fewest long hops wins
 
@@ -275,13 +392,7 @@ def plan(data):
     banks = len(data["banks"])
     flat, segments = top_targets(len(clk), len(tck), bank_lengths, banks)
     chains = len(flat)
-
-    # Each bank chain keeps the top's scan_in port as its driver, as in the RTL, so a chain is the
-    # port, the bank's chain with its own closing latch, then top flops grown from the bank's
-    # scan_out pin, so that they come from the bank's own region
-    starts = [data["bank_scan_out"][chain]["xy"] for chain in range(chains)]
-    targets = [sum(segments[chain]) for chain in range(chains)]
-    orders = best_orders(points, starts, targets)
+    pins = [data["bank_scan_out"][chain]["xy"] for chain in range(chains)]
 
     # The TCK branch follows bank 0's first chain, whose closing latch lets the falling-edge TDO flop
     # lead it as a full stage, and ends on a latch of its own ahead of chain 0's clk flops
@@ -290,9 +401,24 @@ def plan(data):
     if tck:
         falling_tck = [index for index in range(len(tck)) if tck[index]["edge"] == "fall"]
         rising_tck = [index for index in range(len(tck)) if tck[index]["edge"] != "fall"]
-        start = tck_points[falling_tck[-1]] if falling_tck else numpy.array(starts[0], dtype=float)
-        grown = grow(tck_points[rising_tck], [start], [len(rising_tck)], 0.0)[0] if rising_tck else []
+        start = tck_points[falling_tck[-1]] if falling_tck else numpy.array(pins[0], dtype=float)
+        grown = route_region(tck_points[rising_tck], None, start, None, bool(falling_tck)) if rising_tck else []
         tck_order = falling_tck + [rising_tck[index] for index in grown]
+
+    # Each bank chain keeps the top's scan_in port as its driver, as in the RTL, so a chain is the
+    # port, the bank's chain with its own closing latch, then the top flops of its own region. Chain
+    # 0's region is entered from the TCK latch, which the stitch places on the last TCK flop.
+    entries = list(pins)
+    if tck_order:
+        entries[0] = tck_points[tck_order[-1]].tolist()
+    targets = [sum(segments[chain]) for chain in range(chains)]
+    orders = []
+    for chain, members in enumerate(split_regions(points, pins, targets)):
+        path = route_region(points[members], gates[members], entries[chain], data["scan_out"][chain]["xy"])
+        orders.append([int(members[index]) for index in path])
+    hops = [hop_length(points, first, second) for order in orders for first, second in zip(order, order[1:])]
+    print(f"scan_stitch: {sum(hop > HOP_LIMIT for hop in hops)} hops over {HOP_LIMIT:.0f} um, "
+          f"{sum(hops):.0f} um in all")
 
     for chain in range(chains):
         bank, index = divmod(chain, len(bank_lengths))
@@ -301,23 +427,24 @@ def plan(data):
         lines.append(f"in\tscan_in[{chain}]")
         lines.append(f"bank\t{data['banks'][bank]}\t{index}")
         latches = 1
+        longest_hop = longest(points, order, None)
         if chain == 0 and tck_order:
             lines += [f"flop\t{tck[flop]['name']}" for flop in tck_order]
             lines.append(f"latch\tscan_lockup_tck\ttck")
             latches += 1
+            longest_hop = max(longest_hop, longest(tck_points, tck_order, None))
         lines += [f"flop\t{clk[flop]['name']}" for flop in order]
         lines.append(f"out\tscan_out[{chain}]")
         top_flops = len(order) + (len(tck_order) if chain == 0 else 0)
         report["chains"].append({
             "chain": chain, "top_flops": top_flops, "flat_flops": top_flops + bank_lengths[index],
-            "latches": latches, "target_flat_flops": flat[chain],
-            "longest_hop_um": longest(points, order, starts[chain])})
+            "latches": latches, "target_flat_flops": flat[chain], "longest_hop_um": longest_hop})
     return lines, report
 
 
 def longest(points, order, start):
     hops = [hop_length(points, order[index - 1], order[index]) for index in range(1, len(order))]
-    if order:
+    if order and start is not None:
         hops.append(abs(points[order[0]][0] - start[0]) + abs(points[order[0]][1] - start[1]))
     return round(max(hops), 2) if hops else 0.0
 
