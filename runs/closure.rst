@@ -586,3 +586,130 @@ Not done in this session
   differ from flat timing by up to -212 ps in C1's hand-off build, which may follow from it; not
   traced.
 - No release: both levels must first pass on one clean rebuild.
+
+Clean rebuild C2
+----------------
+
+C2 is ``make signoff`` in this checkout with ``build/`` linked to an empty folder, at 90ea0a6, with
+eight flow threads and ``SIGNOFF_CORES=8``. The bank's layout steps to its ECO step were started
+first as ``make bank-eco`` in the same folder at 76f244e; between the two commits only the top's
+trunk script, the ECO script and its make rule changed, and the ECO rule was read at 90ea0a6. The
+commits after 90ea0a6 (the top's scan planner in f1670ca, documents and records) came after the
+top's placement and are not in C2.
+
+Fixes in C2
+~~~~~~~~~~~
+
+- Clock trunk: after whole stages each register group tries one more stage and keeps it where it
+  leaves the group nearer its target. C1 had left column 2's group at -21.5 ps where one more
+  stage gave +2.8 ps.
+- ECO step: the design is routed globally again before the repair, because the resizer estimates
+  each net it changes from its global route and a routed database keeps only guides (C1 stopped at
+  RSZ-0074 on its first change). A global route or repair that fails now copies the routed
+  database, exits with status 3 and makes ``make signoff`` fail at its end without stopping the
+  layout. The top's ECO repairs hold within 6 ps.
+
+Bank
+~~~~
+
+The bank's routed database is again byte-identical to B10's (``5_2_route.odb`` sha1 9949d2fc). The
+ECO step found nothing to repair and copied it::
+
+    eco: before setup 9.0 ps, hold 16.7 ps, 0 slew and 0 capacitance misses
+    eco: nothing to repair, the database is copied unchanged
+
+Sign-off of the bank was run beside the top's layout, with the same files that ``make signoff``
+signs off later (``--out build/signoff_early/esu_bank``), and once more with ``--release``::
+
+    SIGNOFF PASS esu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +6.6 ps at SS and hold +15.8 ps at FF in all four modes, routing 6 of 6, DRC 3 of 3 (20,182
+markers in the 14 rules that stock blocks break too, on 36 of 130 windows), IR 0.24%. So the
+write-back fault of C1 is gone.
+
+The ECO step on a routed level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step's repair path was run once on a copy of C2's routed bank, forced with a setup margin of
+25 ps (``ECO_SETUP_MARGIN=25``, four threads). It is the first completed repair of the step::
+
+    eco: before setup 9.0 ps, hold 16.7 ps, 0 slew and 0 capacitance misses
+    [INFO RSZ-0094] Found 4 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 16 instances: 3 up, 0 up match, 0 down, 13 VT
+    [INFO RSZ-0049] Cloned 1 instances.
+    eco: 17 cells new or resized, 33635 nets routed again from their guides
+        Completing 100% with 0 violations.
+    eco: after setup 8.3 ps, hold 17.2 ps, 0 slew and 0 capacitance misses
+
+No RSZ-0074, and detailed routing from the new guides converged to no violation. It took 94
+minutes, nearly all of it the detailed route of every net, and setup came out 0.7 ps lower than
+before, since all nets were routed again. The trial's database was not signed off.
+
+Scan hops at the top: cause and a new planner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C2's top placement repeats C1's long hop (289.5 um against 290.3, the planner's own count at
+detailed placement)::
+
+    scan_stitch: slack 0.2: 70 hops over 30 um, 17084 um in all
+    scan_stitch: 24 chains planned, longest hop 289.5 um (Manhattan, cell origins)
+
+The cause is where the chains grew from. Each top chain started at its bank's ``scan_out`` pin,
+but the banks stand in three columns (pins near x = 142 to 171, 274 to 304 and 406 to 436 um) and
+most top flops lie in the west half (7,338 of 8,463 at x < 280 um). The eight chains of column 2's
+banks need about 2,840 top flops and find about 250 nearby, so they take their local flops first
+and then jump across the spine. The hop out of a bank is exempt in ``scripts/scan_chains.py``,
+because the bank's chain ends on its lockup latch, so a chain's top flops need not lie beside its
+bank.
+
+``flow/scripts/scan_stitch.py`` (f1670ca) now halves the top's flops along the longer side of their
+spread, and the chains by their bank pins along the same side, until each chain has a compact
+region of exactly its length, and orders each region by growth followed by reversing and moving
+short runs, with a hop over 30 um priced far above any length saved. The bank's plan is unchanged
+byte for byte. Planned offline on the flop files that C2 wrote at both stitch passes, and counted
+as ``scripts/scan_chains.py`` counts (cell origins, the hop out of a bank and into or out of a
+latch exempt):
+
+.. list-table:: Top scan plan on C2's placement (offline, not a flow run)
+   :header-rows: 1
+
+   * - placement
+     - planner
+     - hops over 30 um
+     - longest checked hop
+     - checked length
+     - exempt hops out of banks
+     - last hops to the scan_out ports
+   * - global
+     - C2
+     - 58
+     - 120.9 um
+     - 20,986 um
+     - 261 um, longest 141
+     - 4,976 um, longest 220
+   * - global
+     - f1670ca
+     - 0
+     - 23.3 um
+     - 10,392 um
+     - 3,224 um, longest 205
+     - 5,482 um, longest 408
+   * - detailed
+     - C2
+     - 64
+     - 289.5 um
+     - 16,224 um
+     - 1,082 um, longest 288
+     - 869 um, longest 47
+   * - detailed
+     - f1670ca
+     - 1
+     - 30.4 um
+     - 9,588 um
+     - 4,338 um, longest 297
+     - 3,911 um, longest 396
+
+Chain lengths stay 1,117 to 1,118 flops flat. The one remaining hop is between the TAP's TDO flop,
+which must lead chain 0's TCK part, and the nearest other TCK flop, 30.4 um away after detailed
+placement. The longer unchecked wires into and out of the regions will need buffers in repair. The
+planner has not been through a flow run, so its routed figures are not known.
