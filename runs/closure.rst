@@ -713,3 +713,54 @@ Chain lengths stay 1,117 to 1,118 flops flat. The one remaining hop is between t
 which must lead chain 0's TCK part, and the nearest other TCK flop, 30.4 um away after detailed
 placement. The longer unchecked wires into and out of the regions will need buffers in repair. The
 planner has not been through a flow run, so its routed figures are not known.
+
+Top: the clock trunk routed against its estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the tree the balance put the six bank pins within 4 ps of each other (latest 429.7 ps at SS on
+the flow's estimate) and every register group within 12 ps of the bank registers, column 2's at
++0.2 ps with the new stage rule (C1: -21.5). Routed, the ECO step read::
+
+    eco: before setup -49.6 ps, hold -8.4 ps, 8 slew and 0 capacitance misses
+
+The trunk was then timed at SS on the routed database twice, once with the ECO step's extraction
+and once with the flow's placement estimate (``set_wire_rc -clock -layer M5``), and the wires of
+the trunk nets were measured by layer:
+
+.. list-table:: Trunk on C2's routed top at SS (ps)
+   :header-rows: 1
+
+   * - node
+     - estimate
+     - extracted
+     - routed wire of the stage before it
+   * - ``clkbuf_trunk_1``, west tap
+     - 112.0
+     - 93.8
+     - 121 um on M5
+   * - ``clkbuf_trunk_2``, column 0's tap
+     - 191.3
+     - 176.4
+     - 104 um on M6, 30 on M4
+   * - ``clkbuf_trunk_3``, column 1's tap
+     - 269.0
+     - 257.8
+     - 133 um on M6
+   * - ``clkbuf_trunk_4``, column 2's tap
+     - 343.7
+     - 313.7
+     - 125 um on M6
+   * - bank pins, columns 0 / 1 / 2
+     - 429.0 / 441.4 / 428.9
+     - 421.2 / 428.5 / 396.3
+     -
+
+The bank strings beside the taps agree within 1 ps a stage (26.5 ps either way), so the whole
+difference lies on the trunk. Two of its stages run 16 and 19 ps faster than estimated, the first
+(pin to west tap) and the last (column 1's tap to column 2's), where the driven buffer has a light
+load, while the two middle stages, which also drive their columns' strings, agree within 4 ps.
+Column 2's branch therefore arrives 30 ps early against 8 to 13 ps for the others, which is most
+of the setup miss between column 0's transport registers and column 2's aligner port registers.
+The estimate prices every clock wire as M5, and the router put three of the four long stages on
+M6. The next step is to balance the trunk after global routing on layer-aware parasitics, or to
+hold the trunk nets to one layer and estimate them on it.

@@ -20,3 +20,7 @@ elorn_esu,cts,,,,,,,acc2ded (trial A7 to the tree; estimate: bank pins within 6 
 elorn_esu,grt,0.0001,0.000,,0,,,acc2ded (trial A7; flow's estimate after repair)
 esu_bank,route,0.0090,0.000,0.0167,0,0,4436,4f321dc (clean rebuild C1; routed database identical to B10; sign-off failed on routing/drc/lvs after the ECO step wrote it back, fixed in de48db6)
 elorn_esu,route,-0.0535,-2.253,-0.0001,0,0,,4f321dc (clean rebuild C1; ECO stopped at RSZ-0074; finish run by hand)
+esu_bank,route,0.0090,0.000,0.0167,0,0,4436,90ea0a6 (clean rebuild C2; routed database identical to B10; ECO copied it; SIGNOFF PASS, also --release)
+elorn_esu,cts,,,,,,,90ea0a6 (clean rebuild C2; estimate: bank pins within 4 ps, groups within 12 ps; 10492 hold buffers)
+elorn_esu,grt,,,,0,,,90ea0a6 (clean rebuild C2; no overflow, demand 1143357)
+elorn_esu,route,-0.0496,,-0.0084,0,0,,90ea0a6 (clean rebuild C2; before the ECO step, its extraction and the flow's constraints; 8 slew misses)
