@@ -711,8 +711,24 @@ latch exempt):
 
 Chain lengths stay 1,117 to 1,118 flops flat. The one remaining hop is between the TAP's TDO flop,
 which must lead chain 0's TCK part, and the nearest other TCK flop, 30.4 um away after detailed
-placement. The longer unchecked wires into and out of the regions will need buffers in repair. The
-planner has not been through a flow run, so its routed figures are not known.
+placement. The longer unchecked wires into and out of the regions will need buffers in repair.
+
+Trial C3 then ran the top's flow at f1670ca to placement in a folder of its own, on C2's bank
+views and with four threads. The stitch passes printed::
+
+    scan_stitch: 0 hops over 30 um, 10305 um in all                  (global placement)
+    scan_stitch: 1 hops over 30 um, 9306 um in all                   (detailed placement)
+    scan_stitch: 24 chains planned, longest hop 34.5 um (Manhattan, cell origins)
+
+and ``scripts/scan_chains.py`` on C3's placed top, pin to pin, with C2's bank chains::
+
+    PASS balance: 1117 to 1118 flops flattened, 0.09% of the longest, limit 2%
+    OPEN scan_in[10] hops: 1 over 30 um, first u_digit_bus.digit_bus_digit\[14\]$_DFF_P_ ->
+         u_normalizer/negative_top\[1\]\[37\]$_DFFE_PP_ 34.9 um
+
+Every other chain's longest hop is 28.9 um or less. The remaining hop crosses a gap between two
+groups of flops that no region can avoid with these chain lengths. C3 was not taken past
+placement, so the routed hop figures are still to come.
 
 Top: the clock trunk routed against its estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,3 +24,4 @@ esu_bank,route,0.0090,0.000,0.0167,0,0,4436,90ea0a6 (clean rebuild C2; routed da
 elorn_esu,cts,,,,,,,90ea0a6 (clean rebuild C2; estimate: bank pins within 4 ps, groups within 12 ps; 10492 hold buffers)
 elorn_esu,grt,,,,0,,,90ea0a6 (clean rebuild C2; no overflow, demand 1143357)
 elorn_esu,route,-0.0496,,-0.0084,0,0,,90ea0a6 (clean rebuild C2; before the ECO step, its extraction and the flow's constraints; 8 slew misses)
+elorn_esu,place,,,,,,,f1670ca (trial C3 to placement on C2's bank views; new scan planner: 1 top hop over 30 um, 34.9 um)
