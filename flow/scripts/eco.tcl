@@ -41,6 +41,7 @@ proc eco_status {label} {
     set caps [sta::max_capacitance_violation_count]
     puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
         $label $setup $hold $slews $caps]
+    set ::eco_result($label) [list $setup $hold $slews]
     set miss [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $slews > 0 || $caps > 0}]
     # At the top, shift and capture give the TAP's flops clk through the clock mux, and hold on
     # their paths into clk's registers is judged with test_mode at 1 (see post_cts.tcl)
@@ -148,3 +149,16 @@ write_db $::env(ECO_ODB_OUT)
 
 eco_extract
 eco_status after
+
+# A result worse than the input is not kept. On the clean rebuild C2 the top went from -49.6 to
+# -179.8 ps of setup, because every net, the clock trunk's too, was routed again from a global route
+# that knew nothing of timing.
+lassign $::eco_result(before) setup_before hold_before slews_before
+lassign $::eco_result(after) setup_after hold_after slews_after
+if {$setup_after < min($setup_before, $::eco_setup_margin) - 1.0
+    || $hold_after < min($hold_before, $::eco_hold_margin) - 1.0
+    || $slews_after > $slews_before} {
+    puts "eco: FAILED, the repaired database is worse than its input and is not kept"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 3
+}
