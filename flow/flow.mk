@@ -68,7 +68,7 @@ $(addprefix top-,$(FLOW_STAGES)): top-%: $(TOP_BUILD)/floorplan/area.mk
 # A stage between detailed routing and the finish: extracted parasitics, repair of the last misses,
 # and routing of the changed nets only (flow/scripts/eco.tcl). Its result becomes the level's
 # 5_route.odb, so the finish stages run on it; with nothing to repair it is the routed database.
-ECO_RUN = ECO_WORK=$(dir $@) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+ECO_RUN = ECO_WORK=$(dir $@) ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
     ECO_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_HOME=$(FLOW_HOME) \
     FILL_CELLS="$$($(1) -s --no-print-directory print-FILL_CELLS | sed 's/^[A-Z_]*: //')" \
     MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(2) \

@@ -14,6 +14,15 @@ foreach library $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_ODB_IN)
 read_sdc $::env(ECO_SDC)
+
+# The flow's list of cells left out. Without it, repair on C2's top buffered two long wires with
+# HB1xp67 hold cells (186 and 181 ps at 354 ps of slew), which took setup from -49.6 to -179.8 ps.
+foreach pattern $::env(ECO_DONT_USE) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
 source $::env(ECO_RC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -150,9 +159,7 @@ write_db $::env(ECO_ODB_OUT)
 eco_extract
 eco_status after
 
-# A result worse than the input is not kept. On the clean rebuild C2 the top went from -49.6 to
-# -179.8 ps of setup, because every net, the clock trunk's too, was routed again from a global route
-# that knew nothing of timing.
+# A result worse than the input is not kept
 lassign $::eco_result(before) setup_before hold_before slews_before
 lassign $::eco_result(after) setup_after hold_after slews_after
 if {$setup_after < min($setup_before, $::eco_setup_margin) - 1.0
