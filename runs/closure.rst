@@ -780,3 +780,38 @@ of the setup miss between column 0's transport registers and column 2's aligner 
 The estimate prices every clock wire as M5, and the router put three of the four long stages on
 M6. The next step is to balance the trunk after global routing on layer-aware parasitics, or to
 hold the trunk nets to one layer and estimate them on it.
+
+Top: the ECO step made setup worse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the global route first, the top's repair ran to its end for the first time::
+
+    eco: before setup -49.6 ps, hold -8.4 ps, 8 slew and 0 capacitance misses
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0094] Found 151 endpoints with setup violations.
+        final | ... |    5.189 | ...
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    eco: 143 cells new or resized, 74182 nets routed again from their guides
+        Completing 100% with 0 violations.
+    eco: after setup -179.8 ps, hold 2.7 ps, 6 slew and 0 capacitance misses
+
+The trunk was timed again on the step's result and is within 0.6 ps of its input, so the routing
+of the clock did not cause it. The worst path after the step runs through two buffers that repair
+put on a long wire from the transport to column 2's aligners::
+
+     1   15.3  354.0  186.1  956.9 ^ u_front_end/wire27918/Y (HB1xp67_ASAP7_75t_R)
+     3   15.9  302.2  180.8 1137.7 ^ u_front_end/wire27917/Y (HB1xp67_ASAP7_75t_L)
+
+HB1xp67 is a hold cell, which the flow leaves out (``*xp*`` in its list of cells), but the ECO
+session read the libraries without that list. Its repair judged the new nets on wire load models
+(EST-0027), so it did not see their delay. The result was set aside by hand: make was stopped,
+the routed database from before the step was put back as ``5_route.odb``, the top was finished from
+it (``make top-finish``), and the steps after the layout were run as ``make signoff`` runs them
+(``make -k -j3 signoff-top own-checks handoff``, then ``make ir-scaling``), with the bank's
+sign-off from the run above copied to ``build/signoff/esu_bank``. So C2's top is the routed
+database before the ECO step. Two changes follow (e0f2d69, f034a2d): the ECO session applies the
+flow's list of cells left out, and a result worse than its input is not kept (status 3, as for a
+failed repair). Neither has been through a run yet. The step also took 65 minutes at the top,
+nearly all of it the detailed route of every net.
