@@ -12,15 +12,15 @@ in [doc/interface.rst](doc/interface.rst) and the plan review is in
 
 ![routed top level, run C1](runs/elorn_esu_routed.png)
 
-The design is **not signed off**. A clean rebuild (run C1: `make signoff` from an empty build
-folder, commits a21bcd2 to 4f321dc, see [runs/closure.rst](runs/closure.rst), section Clean rebuild
-C1) gave SIGNOFF FAIL at both levels. The bank failed on routing, DRC and LVS only because the ECO
-step wrote its unchanged database back after an extraction that drops the router's patch shapes;
-that is fixed (de48db6), and C1's routed bank is byte-identical to run B10's, which gives **SIGNOFF
-PASS** (also under `--release`). The top `elorn_esu` misses setup by 53.5 ps at SS, hold by 0.1 ps
-at FF and slew on 3 pins, and the flat checks miss clock insertion and skew; its IR drop now
-passes (1.59% against 1.8%); every miss is
-listed below and in [signoff/pending](signoff/pending). No release has been made.
+The design is **not signed off**. The second clean rebuild (run C2: `make signoff` from an empty
+build folder at 90ea0a6, see [runs/closure.rst](runs/closure.rst), section Clean rebuild C2) gives
+**SIGNOFF PASS** for the bank `esu_bank`, also under `--release`, and leaves the top `elorn_esu`
+open on slack and electrical only: setup misses by 49.6 ps at SS between column 0's and column 2's
+clock groups, hold by 8.4 ps at FF, and slew reaches 375 ps on column 2's aligners. The flat checks
+miss clock insertion and skew. The top's ECO step ran to its end for the first time but made setup
+worse (HB1xp67 hold cells on a long wire), so C2's top is the routed database from before it, and
+the steps after the layout were run by hand as `make signoff` runs them. Every miss is listed below
+and in [signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
 
@@ -40,34 +40,33 @@ limits):
 
 ## Targets and results
 
-Top, flat and check figures come from the clean rebuild C1 (flow of 4f321dc), bank timing figures
-from run B10 (flow of a68f9f2), whose routed database C1 rebuilt byte for byte. Function figures
-come from the sign-off runs of B10 and C1. A6 figures are given where they changed.
+Figures come from the clean rebuild C2 (flow of 90ea0a6) and its sign-off runs, unless another run
+is named. C2's routed bank is byte-identical to run B10's and C1's.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | spread data, elements per 100 cycles | at least 800 | 800 | bench `test=workload` |
 | one segment, elements per 100 cycles | at least 400 | 400 | bench `test=workload` |
 | latency after the last deposit | at most 96 cycles | 93 | bench |
-| bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off B10, C1 |
-| coverage, lines / branches | 90% / 90% | 98.4% / 97.8% (bank run) | sign-off B10 |
-| bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | B10 |
-| top setup at SS | 0 ps | -53.5 ps, column 2's aligner port registers from column 0's clock group (A6 -38.8) | C1 |
-| top hold | 0 ps | -0.1 ps at FF in every mode (A6 -7.6 func, -11.5 shift and capture) | C1 |
-| flat setup / hold | 0 ps | -53.5 ps SS (155 endpoints) / -3.3 ps FF (one path) | flat, C1 |
-| clock insertion, flat | at most 600 ps | 603 to 744 ps SS, 483 to 599 TT, 414 to 520 FF | flat, C1 |
-| clock skew, flat | at most 100 ps | 141 ps SS, 116 ps TT, 106 ps FF (A6 160, 134, 124) | flat, C1 |
-| clock-pin slew | 60 ps at TT | 35.9 ps | flat, C1 |
-| slew | 320 ps | bank 270 ps; top 340 ps on 3 pins of column 2's aligners (A6 466 on 48) | B10, C1 |
-| ring hops | close in one cycle | bank sender 139 ps of its 170 ps share; no flat miss on a ring path | B10, flat |
-| SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.2% of cells | `scripts/check_physical.py` |
+| bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off C2 |
+| coverage, lines / branches | 90% / 90% | 98.4% / 97.8% (bank run) | sign-off C2 |
+| bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | sign-off C2 |
+| top setup at SS | 0 ps | -49.6 ps, 112 endpoints, column 0's transport to column 2's aligner port registers (C1 -53.5, A6 -38.8) | sign-off C2 |
+| top hold at FF | 0 ps | -8.4 ps in every mode, column 2's aligner scan path (C1 -0.1) | sign-off C2 |
+| flat setup / hold | 0 ps | -49.6 ps SS (112 endpoints) / -8.4 ps FF (12) | `scripts/flat_timing.py`, C2 |
+| clock insertion, flat | at most 600 ps | 621.7 to 751.5 ps SS, 495.8 to 601.3 TT, 419.2 to 521.5 FF | same |
+| clock skew, flat | at most 100 ps | 129.8 ps SS, 105.5 ps TT, 102.3 ps FF (C1 141, 116, 106) | same |
+| clock-pin slew | 60 ps at TT | 35.9 ps | same |
+| slew | 320 ps | bank 270 ps; top 375 ps on column 2's aligners (C1 340) | sign-off B10, C2 |
+| ring hops | close in one cycle | bank sender 139 ps of its 170 ps share; no flat miss on a ring path | B10, flat C2 |
+| SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.3% of cells | `scripts/check_physical.py`, C2 |
 | top channels | at most 12 um | 6.01 um | same |
-| hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 -> 10,130 | `scripts/hold_buffers.py`, C1 |
-| routing | no overflow, no marker | 0 and 0 at both levels in the flow; sign-off's routing and DRC pass on B10 and fail on C1's bank after the ECO step's write-back (fixed in de48db6) | B10, C1 |
-| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS (A6 2.09% VDD); stacked at 1.25 times 2.29% / 2.24% against 3% | B10, C1 (`--only power,ir`) |
-| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C1 |
-| scan hops | 30 um except across a lockup latch | bank 28.8 um; top 65 hops over, longest 290.3 um (A6 53, 82.2) | same, C1 |
-| scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C1 |
+| hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 (A5) -> 10,319 (input 2,755, scan 6,108, internal 1,456) | `scripts/hold_buffers.py`, C2 |
+| routing | no overflow, no marker | 0 and 0 at both levels; sign-off's routing passes at both levels | sign-off C2 |
+| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS | sign-off C2 |
+| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C2 |
+| scan hops | 30 um except across a lockup latch | bank 28.8 um; top 65 hops over, longest 290.3 um; with the new planner (trial C3, placed) 1 hop over, 34.9 um | same |
+| scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C2 |
 
 ## Status
 
@@ -75,32 +74,36 @@ Closed:
 
 - the locked outline and sizes, held by `scripts/check_floorplan.py`;
 - the ring budget (design review T1) and the clock plan's review (rows K1 to K10);
-- bank setup and slew, with a fanout cap for the flow's estimate (runs/wire_rc.rst), and bank hold
-  buffers cut by 38%;
-- top equivalence and RTL checks: each bank chain keeps its scan_in driver from the RTL;
+- the bank: SIGNOFF PASS on the clean rebuild C2, also under `--release`, with bank hold buffers
+  cut by 38% since B9;
+- top equivalence, RTL, crossings, LVS, routing, gate-level and mutant checks (C2);
 - the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
-- top IR drop: each bump pad now covers two M9 straps of its net, and VDD fell from 2.09% to
-  1.59% (C1, an estimate on the abstract SRAM model);
-- top hold in the test modes (TAP start toggle), by a hold repair with `test_mode` at 1 (C1);
-- chain 0: the TAP's falling-edge TDO flop behind bank 0's closing latch is a full stage, and the
-  gate-level flush, with latch outputs delayed by 1 ps, passes all 24 chains (C1);
-- the clean rebuild's flow repeats B10's bank byte for byte and A7's top global route;
-- the hand-off build (`make handoff`) on C1: its checker passed 47 of 47 items.
+- top IR drop: 1.59% VDD and 1.55% VSS against 1.8% (C2, an estimate on the abstract SRAM model);
+- chain 0 and the gate-level flush of all 24 chains, and BIST with a stuck cell read through the
+  TAP, on C2's final netlists;
+- the flow repeats: C2's bank is byte-identical to B10's and C1's;
+- the ECO step's global route before repair (RSZ-0074 on C1): its repair now runs to its end, on
+  a forced bank trial with no routing violation after it.
 
 Open, with the reason (rows in [signoff/pending](signoff/pending)):
 
-- top and flat setup -53.5 ps at SS: the bank pins and register groups are now balanced to one
-  target, but on the flow's estimate, and column 2's branch routes about 40 ps early; the 5% derate
-  on 450 ps of unshared clock adds 45 ps (runs/closure.rst, Clean rebuild C1);
-- clock insertion 603 to 744 ps at SS against 600 and skew 141 / 116 / 106 ps against 100; the
-  trunk from the corner pin takes about 290 ps and the bank's tree 235 ps;
-- hold -0.1 ps at FF at the top and -3.3 ps flat;
-- slew on 3 pins of column 2's aligners (340 ps);
-- 65 scan hops over 30 um at the top, longest 290.3 um, up from A6 and not traced;
-- the ECO step stops at its first repair at the top (RSZ-0074), so it has not completed a repair
-  on any level; on the bank it had nothing to repair, and it wrote the database back in a form
-  that failed sign-off (fixed in de48db6, not yet in a sign-off run);
-- no sign-off of C1 passes, and no release has been made.
+- top and flat setup -49.6 ps at SS (112 endpoints) between column 0's transport and column 2's
+  aligner port registers. The trunk was balanced on the flow's estimate, which prices every clock
+  wire as M5; routed, two light-load trunk stages run 16 and 19 ps faster than estimated, so column
+  2's branch arrives 30 ps early against 8 to 13 ps for the others (runs/closure.rst, C2). The 5%
+  derate on the clock that the two groups do not share adds about 45 ps. The next step is a
+  balance after global routing on layer-aware parasitics. Three designs of the tree have missed
+  this target (A6 -38.8, C1 -53.5, C2 -49.6 ps);
+- clock insertion 621.7 to 751.5 ps at SS against 600 and skew 129.8 / 105.5 / 102.3 ps against
+  100: the trunk from the corner pin takes about 290 ps and the bank's tree 235 ps;
+- hold -8.4 ps at FF on column 2's aligner scan path, at the top and flat;
+- slew up to 375 ps on column 2's aligners;
+- 65 scan hops over 30 um at the top in C2 (longest 290.3 um). The cause is found, and the new
+  planner (f1670ca) leaves 1 hop of 34.9 um on trial C3's placement; it has not been routed;
+- the ECO step at the top made setup worse (-179.8 ps), by HB1xp67 hold cells that the session
+  did not leave out. The fixes (the flow's cell list, and no worse result kept) are committed and
+  have not been through a run;
+- no release has been made.
 
 ## Running it
 
@@ -121,8 +124,9 @@ check and `scripts/outline.py`, none of which `make ci` reads.
 builds both levels from RTL to GDS with the ECO stage, writes the bank's views, signs off the bank
 and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
 (`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
-Its first run from an empty folder (C1, about four hours on eight cores) is recorded in
-runs/closure.rst with the steps that were run by hand after the top's ECO step stopped. The flow stages are also
+Its runs from an empty folder (C1 and C2, about five hours on eight cores) are recorded in
+runs/closure.rst with the steps that were run by hand: in C2, the top was finished from its
+routed database after its ECO step made timing worse. The flow stages are also
 reachable one at a time with `make -f flow/flow.mk bank-synth ... bank-finish
 bank-views top-synth ... top-finish`. `build/` may be a link to a cache folder;
 everything in it is rebuilt from committed files.
