@@ -10,19 +10,17 @@ budgets count from the mean arrival of clk at the block's registers. The ports,
 the registers and the TAP are specified in *elorn-esu ports and registers*.
 These notes add what the integrator of the vector core needs besides.
 
-The design is not signed off. The figures below come from run B10 of the bank,
-run A6 of the top on B10's views and the hand-off build on both, as recorded in
-*Closure pass: runs B10 and A6* and *Hand-off build on runs B10 and A6*. Since
-A6 the flow has changed the clock balance between the bank columns, the supply
-straps, the hold repair in the test modes and the scan input buffers. The clean
-rebuild C1 (``make signoff`` from an empty folder) was built with these changes.
-Its figures for the integrator are, at the top and flat: clock insertion from
-the clk pin 603 to 744 ps at SS, 483 to 599 ps at TT and 414 to 520 ps at FF,
-skew 141, 116 and 106 ps, setup -53.5 ps at SS and hold -3.3 ps at FF. The
-hand-off build on C1 passed its 47 checks, with the model's clock-to-output
-optimistic by up to 30.4 ps at SS. The sections below still give A6's figures
-where C1's have not been read into them, and the README's targets table gives
-C1's.
+The design is not signed off. The sections below give the figures of run B10
+of the bank, run A6 of the top on B10's views and the hand-off build on both, as
+recorded in *Closure pass: runs B10 and A6* and *Hand-off build on runs B10 and
+A6*, where later figures have not been read into them. The latest figures come
+from the clean rebuild C2 (``make signoff`` from an empty folder), recorded in
+*Closure pass*, section Clean rebuild C2. The bank of C2 is byte-identical to
+B10 and signs off. At the top and flat, C2 gives clock insertion from the clk
+pin of 621.7 to 751.5 ps at SS, 495.8 to 601.3 ps at TT and 419.2 to 521.5 ps
+at FF, skew of 129.8, 105.5 and 102.3 ps, setup -49.6 ps at SS and hold -8.4 ps
+at FF. The hand-off build on C2 passed its 47 checks. The README's targets
+table gives C2's figures.
 
 
 Views

@@ -815,3 +815,83 @@ database before the ECO step. Two changes follow (e0f2d69, f034a2d): the ECO ses
 flow's list of cells left out, and a result worse than its input is not kept (status 3, as for a
 failed repair). Neither has been through a run yet. The step also took 65 minutes at the top,
 nearly all of it the detailed route of every net.
+
+Top and flat figures of C2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Top and flat, C1 against C2 (ps)
+   :header-rows: 1
+
+   * - check
+     - C1
+     - C2
+   * - top setup at SS, func and mbist
+     - -53.5 (155 endpoints flat)
+     - -49.6 (112 endpoints), ``second_lanes[83]`` to column 2's ``port_chunk[124]``
+   * - top hold at FF, every mode
+     - -0.1
+     - -8.4, column 2's ``pass_start[0]`` to ``port_index[5]/SI``
+   * - top slew at SS
+     - 340 on 3 pins
+     - 375, column 2's aligners
+   * - flat setup SS / hold FF
+     - -53.5 / -3.3
+     - -49.6 / -8.4 (12 endpoints)
+   * - flat insertion SS / TT / FF
+     - 603-744 / 483-599 / 414-520
+     - 621.7-751.5 / 495.8-601.3 / 419.2-521.5
+   * - flat skew SS / TT / FF
+     - 141 / 116 / 106
+     - 129.8 / 105.5 / 102.3
+   * - top hold buffers (input, scan, internal)
+     - 10,130
+     - 10,319 (2,755, 6,108, 1,456)
+   * - top IR drop VDD / VSS (estimate)
+     - 1.59% / 1.55%
+     - 1.59% / 1.55%
+   * - top scan hops over 30 um, longest
+     - 65, 290.3 um
+     - 65, 290.3 um
+
+The new stage rule narrowed the skew by 11 ps at SS, but column 2's branch still arrives early for
+the reason found above, and the setup miss moved by 4 ps only. At FF bank 0 and bank 5 clock 23
+to 25 ps after banks 1 and 4 (mean 466 against 443 ps), the same spread as in C1: their pins hang
+on one wire-dominated stage while the others have four or five buffer stages, and buffers speed up
+more than wire from SS to FF.
+
+The own checks of C2: ``scan_chains.py`` passes both levels apart from the listed hops;
+``gate_sim.py`` passes the flush of all 28 chains and both BIST runs (the stuck cell reported at
+address 0xa7, bit 46); ``flat_timing.py`` misses on slack and clock as listed;
+``check_physical.py`` and the four-state run pass; ``outline.py``, ``hold_buffers.py`` and
+``spine_area.py`` ran and wrote their figures, so ``own-checks`` ended with status 1 on the flat
+timing alone. ``spine_area.py`` shows column 2's aligners still placed over column 1's spine
+(1,022 of 1,086 um2), where their port registers' long wires start. ``make handoff`` passed its 47
+checks.
+
+Verdicts of C2
+~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS esu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS esu_bank: 29 passed; ...                                       (--release)
+    SIGNOFF OPEN elorn_esu (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The top's DRC, LVS, routing, levels, power, IR, equivalence, RTL, crossings, gate-level and mutant
+checks all pass; only slack and electrical stay open, on their pending rows. ``scripts/ir_scaling.py``
+gives the top 1.99% and 1.94% at 1.25 times the workload (limit 2.25%) and 2.29% and 2.24%
+stacked (limit 3%), all estimates on the abstract SRAM model. The hand-off model's clock-to-output
+is up to 30.9 ps optimistic at SS against flat timing, and its ``scan_in`` arcs differ by up to
+-210.5 ps, as in C1. ``signoff run --release`` was not run on the top, whose open rows fail it.
+
+Not done in this session
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A run of the ECO step with the flow's cell list and the rule that keeps no worse result.
+- A trunk balance after global routing, on layer-aware parasitics, for column 2's branch; and the
+  FF spread of the banks whose pins hang on wire against those on buffer stages.
+- A routed run of the new scan planner (trial C3 stopped at placement).
+- The bank's ``scan_in`` budget, which still assumes a lockup latch at the top, and the model's
+  ``scan_in`` arcs that differ from flat timing.
+- Column 2's aligners are still placed over column 1's spine.
+- No release: the top is not signed off.

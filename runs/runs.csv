@@ -25,3 +25,5 @@ elorn_esu,cts,,,,,,,90ea0a6 (clean rebuild C2; estimate: bank pins within 4 ps, 
 elorn_esu,grt,,,,0,,,90ea0a6 (clean rebuild C2; no overflow, demand 1143357)
 elorn_esu,route,-0.0496,,-0.0084,0,0,,90ea0a6 (clean rebuild C2; before the ECO step, its extraction and the flow's constraints; 8 slew misses)
 elorn_esu,place,,,,,,,f1670ca (trial C3 to placement on C2's bank views; new scan planner: 1 top hop over 30 um, 34.9 um)
+elorn_esu,eco,-0.1798,,0.0027,0,0,,90ea0a6 (clean rebuild C2; ECO step's result, extracted: 143 cells changed, every net routed again; set aside)
+elorn_esu,finish,-0.0496,-1.715,-0.0084,0,0,9416,90ea0a6 (clean rebuild C2; finished from the routed database before the ECO step; SIGNOFF OPEN on slack and electrical)
