@@ -10,12 +10,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top level, run C1](runs/elorn_esu_routed.png)
+![routed top level, clean rebuild C2](runs/elorn_esu_routed.png)
 
 The design is **not signed off**. The second clean rebuild (run C2: `make signoff` from an empty
 build folder at 90ea0a6, see [runs/closure.rst](runs/closure.rst), section Clean rebuild C2) gives
 **SIGNOFF PASS** for the bank `esu_bank`, also under `--release`, and leaves the top `elorn_esu`
-open on slack and electrical only: setup misses by 49.6 ps at SS between column 0's and column 2's
+open on slack and electrical only (`SIGNOFF OPEN elorn_esu (not signed off): 28 passed; open:
+slack, electrical`): setup misses by 49.6 ps at SS between column 0's and column 2's
 clock groups, hold by 8.4 ps at FF, and slew reaches 375 ps on column 2's aligners. The flat checks
 miss clock insertion and skew. The top's ECO step ran to its end for the first time but made setup
 worse (HB1xp67 hold cells on a long wire), so C2's top is the routed database from before it, and
@@ -76,7 +77,7 @@ Closed:
 - the ring budget (design review T1) and the clock plan's review (rows K1 to K10);
 - the bank: SIGNOFF PASS on the clean rebuild C2, also under `--release`, with bank hold buffers
   cut by 38% since B9;
-- top equivalence, RTL, crossings, LVS, routing, gate-level and mutant checks (C2);
+- at the top, every sign-off check but slack and electrical, DRC, LVS and levels among them (C2);
 - the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
 - top IR drop: 1.59% VDD and 1.55% VSS against 1.8% (C2, an estimate on the abstract SRAM model);
 - chain 0 and the gate-level flush of all 24 chains, and BIST with a stuck cell read through the
