@@ -618,8 +618,9 @@ ECO step found nothing to repair and copied it::
     eco: before setup 9.0 ps, hold 16.7 ps, 0 slew and 0 capacitance misses
     eco: nothing to repair, the database is copied unchanged
 
-Sign-off of the bank was run beside the top's layout, with the same files that ``make signoff``
-signs off later (``--out build/signoff_early/esu_bank``), and once more with ``--release``::
+Sign-off of the bank was run beside the top's layout, on the bank's final files
+(``--out build/signoff_early/esu_bank``), and once more with ``--release``. Since ``make signoff``
+was stopped before its own bank sign-off (below), this report is C2's bank sign-off::
 
     SIGNOFF PASS esu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
