@@ -1,5 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs the last setup, hold and slew misses on extracted parasitics. Unchanged cells are locked
+# At the top, first trims the clock trunk's column taps on extracted parasitics (see CLOCK TRUNK
+# TRIM). Then repairs the last setup, hold and slew misses on extracted parasitics. Unchanged cells are locked
 # while the new and resized ones are legalized. Detailed routing then runs on every signal net from
 # its guides, the changed nets' guides coming from incremental global routing: run on a routed
 # database with only the changed nets' wires removed, it routed all nets again over their old
@@ -38,10 +39,57 @@ proc eco_extract {} {
 }
 eco_extract
 
+# A copy of a corner's SPEF without the named nets, whose pins the stage has changed: read over the
+# placement estimate, it leaves those nets estimated and every other net extracted
+proc eco_spef_without {corner names} {
+    set source $::env(ECO_WORK)/eco_$corner.spef
+    set target $::env(ECO_WORK)/eco_${corner}_kept.spef
+    if {![llength $names]} {
+        return $source
+    }
+    set in [open $source]
+    set out [open $target w]
+    set left [dict create]
+    foreach name $names {
+        dict set left $name 1
+    }
+    set skip [dict create]
+    set in_map 0
+    set dropping 0
+    while {[gets $in line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {[regexp {^\*(PORTS|D_NET|POWER_NETS|GROUND_NETS)} $line]} {
+            set in_map 0
+        }
+        if {$in_map && [regexp {^(\*[0-9]+)\s+(\S+)$} $line -> index name] && [dict exists $left $name]} {
+            dict set skip $index 1
+            dict unset left $name
+        }
+        if {[regexp {^\*D_NET\s+(\S+)} $line -> index]} {
+            set dropping [dict exists $skip $index]
+        }
+        if {!$dropping} {
+            puts $out $line
+        } elseif {[string match {\*END*} $line]} {
+            set dropping 0
+        }
+    }
+    close $in
+    close $out
+    if {[dict size $left]} {
+        error "eco: nets [dict keys $left] are not in $source"
+    }
+    return $target
+}
+
 # Sign-off reads a few picoseconds apart from the flow's constraints, so the stage repairs anything
 # within these margins (ps)
 set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
 set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
+# Repair judges a net that it changes by its placement estimate, which read 4 driver pins of C2's
+# top under 320 ps that extraction put at up to 337 ps, so slew and load keep the flow's margin (%)
+set ::eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 
 proc eco_status {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -51,6 +99,9 @@ proc eco_status {label} {
     puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
         $label $setup $hold $slews $caps]
     set ::eco_result($label) [list $setup $hold $slews]
+    if {$slews > 0 || $caps > 0} {
+        report_check_types -max_slew -max_capacitance -violators
+    }
     set miss [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $slews > 0 || $caps > 0}]
     # At the top, shift and capture give the TAP's flops clk through the clock mux, and hold on
     # their paths into clk's registers is judged with test_mode at 1 (see post_cts.tcl)
@@ -62,6 +113,91 @@ proc eco_status {label} {
         set miss [expr {$miss || $test_hold < $::eco_hold_margin}]
     }
     return $miss
+}
+
+# CLOCK TRUNK TRIM
+# The top's trunk is balanced at the tree on the flow's estimate, which prices every clock wire as
+# M5. Routed, its light-load stages ran faster than estimated, and on the clean rebuild C2 column 2's
+# bank pins arrived about 30 ps before the other columns' at SS, which was most of the top's setup
+# miss (runs/closure.rst, "the clock trunk routed against its estimate"). Resizing the tap's driver
+# on C2's extraction moved column 2 by -13 to +1 ps, never later. So the bank pins behind each tap
+# are compared on the extracted parasitics, and a tap whose banks arrive early by more than half a
+# stage gets whole stages of its driver's type right after that driver, each counted at the driver's
+# own delay, which drives the same net. Returns the nets whose pins changed.
+proc eco_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+# The clock net that a bank's string hangs on
+proc eco_tap_net {bank} {
+    set net [[$bank findITerm clk] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [eco_net_driver $net]
+        if {![string match clkbuf_bank_* [$driver getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "eco: no tap above [$bank getName]"
+}
+
+proc eco_trunk_trim {} {
+    set block [ord::get_db_block]
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "esu_bank"} {
+            set tap [eco_tap_net $inst]
+            dict lappend taps [$tap getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        }
+    }
+    if {[dict size $taps] < 2} {
+        return {}
+    }
+    set means [dict create]
+    set latest -inf
+    dict for {tap arrivals} $taps {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+        dict set means $tap $mean
+        set latest [expr {max($latest, $mean)}]
+    }
+    set changed {}
+    dict for {tap mean} $means {
+        set net [$block findNet $tap]
+        set driver [eco_net_driver $net]
+        set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+            - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {$delay <= 0.0} {
+            error "eco: no delay through [$driver getName]"
+        }
+        set stages [expr {int(round(($latest - $mean) / $delay))}]
+        puts [format "eco: tap %s, bank pins at %.1f ps at SS, %.1f ps before the latest tap; %d stages of %.1f ps" \
+            $tap $mean [expr {$latest - $mean}] $stages $delay]
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set name "clkbuf_eco_${tap}_$stage"
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            set inner [odb::dbNet_create $block ${name}_in]
+            $inner setSigType CLOCK
+            set output [$driver findITerm Y]
+            $output disconnect
+            $output connect $inner
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+            lassign [$driver getLocation] x y
+            $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+            $buffer setPlacementStatus PLACED
+            set driver $buffer
+            lappend changed $tap
+        }
+    }
+    return [lsort -unique $changed]
 }
 
 # Extraction re-encodes every signal wire and drops the router's patch shapes: written after it, the
@@ -95,9 +231,20 @@ foreach inst [$block getInsts] {
 # flow/flow.mk)
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 if {[catch {
+    set trimmed [eco_trunk_trim]
     global_route -allow_congestion
     global_route -start_incremental
-    repair_design
+    # Repair estimates the nets that it changes from their placement, as the flow does before global
+    # routing (clock wires as M5), and every other net keeps its extracted parasitics, read over that
+    # estimate. Without an estimate C2's repair timed its new nets by wire-load models (EST-0027);
+    # with the global route's estimate the trial on C2 stopped at RSZ-0074 on an untouched net.
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner [eco_spef_without $corner $trimmed]
+    }
+    eco_status trimmed
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
     repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
     if {[llength [get_ports -quiet tck]]} {
@@ -105,11 +252,22 @@ if {[catch {
         repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
         set_case_analysis 0 [get_ports test_mode]
     }
+    # A second pass over what timing repair changed
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    eco_status repaired
 } message]} {
     puts "eco: FAILED in global route or repair: $message"
     puts "eco: the routed database is copied unchanged"
     file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
     exit 3
+}
+
+# A trial run (ECO_DRY_RUN=1) stops here and writes nothing. On C2's routed top (5_3_fillcell.odb
+# of 90ea0a6) it read: before setup -49.6 ps, hold -8.4 ps, 8 slew misses; one stage at column 2's
+# tap, then setup -27.7, hold +2.2; after repair setup +5.2, hold +6.4, no slew miss.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    puts "eco: dry run, nothing written"
+    exit 0
 }
 
 set changed {}
