@@ -1,11 +1,11 @@
 # ECO ON THE ROUTED DATABASE
-# At the top, first trims the clock trunk's column taps on extracted parasitics (see CLOCK TRUNK
-# TRIM). Then repairs the last setup, hold and slew misses on extracted parasitics. Unchanged cells are locked
-# while the new and resized ones are legalized. Detailed routing then runs on every signal net from
-# its guides, the changed nets' guides coming from incremental global routing: run on a routed
-# database with only the changed nets' wires removed, it routed all nets again over their old
-# wires (over 800,000 markers) and crashed in its connectivity check (signal 11), on run B9 and again
-# on run B10.
+# At the top it first trims the clock trunk's column taps on extracted parasitics (see CLOCK TRUNK
+# TRIM). Then it repairs the last setup, hold and slew misses on extracted parasitics. Unchanged
+# cells are locked while the new and resized ones are legalized. Detailed routing then runs on
+# every signal net from its guides, the changed nets' guides coming from incremental global
+# routing: run on a routed database with only the changed nets' wires removed, it routed all nets
+# again over their old wires (over 800,000 markers) and crashed in its connectivity check
+# (signal 11), on run B9 and again on run B10.
 define_corners slow fast
 foreach library $::env(ECO_SLOW_LIBS) {
     read_liberty -corner slow $library
