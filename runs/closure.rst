@@ -896,3 +896,55 @@ Not done in this session
   ``scan_in`` arcs that differ from flat timing.
 - Column 2's aligners are still placed over column 1's spine.
 - No release: the top is not signed off.
+
+ECO step: trunk trim and parasitics (dry runs on C2)
+----------------------------------------------------
+
+The balance after global routing that the last section proposed was measured first. C2's routed
+top (5_1_grt.odb, whose cells are those of the routed database) was routed globally again and timed
+at SS with ``estimate_parasitics -global_routing``: the bank pins read 394.5, 437.2, 405.8, 405.1,
+435.5 and 395.4 ps against 421.2, 428.5, 396.3, 397.9, 426.1 and 422.5 ps extracted, and the first
+trunk stage, routed on M5, 114.4 against 93.8 ps. The global route's layer-aware estimate misses by
+as much as the placement estimate does, in other places (banks 0 and 5 by -27 ps), so a balance on
+it would not have closed column 2's gap. The trim therefore moved to the ECO step, which has the
+extraction of the routed run itself.
+
+On C2's extraction, resizing ``clkbuf_trunk_4``, which drives column 2's tap, moved column 2's bank
+pins by -13.3 to +1.1 ps over BUFx4f to BUFx16f, never later, since the smaller cell's lighter
+input speeds the stage before it. A stage is added instead. ``flow/scripts/eco.tcl`` now, at the
+top:
+
+- finds each bank's tap (the clock net above its string) and the mean arrival of the bank pins on
+  each tap, at SS on the extracted parasitics;
+- gives a tap whose banks arrive before the latest tap by more than half a stage whole stages of
+  its driver's type right after the driver, each counted at the driver's own delay;
+- estimates the nets that it and the repair change by placement (clock wires as M5, as the flow
+  does), and reads the extraction over that estimate for every other net, from a copy of each
+  corner's SPEF without the changed tap nets. In C2's step the repair had no estimate and timed
+  its new nets by wire-load models (EST-0027); the global route's estimate in its place stopped
+  the first dry run at RSZ-0074 on an untouched net (``u_rounder/_1167_``);
+- repairs slew and load with the flow's 20% margin, and repairs them once more after the hold
+  repair. Without the margin the dry run left four driver pins of column 2's aligners at 321.6 to
+  337.4 ps, which the placement estimate had put under the limit;
+- lists the slew and load misses in its log, and stops after the repair with ``ECO_DRY_RUN=1``.
+
+Dry run on C2's routed top (``ECO_DRY_RUN=1``, the step's input 5_3_fillcell.odb of 90ea0a6, 6
+threads), before detailed routing::
+
+    eco: before setup -49.6 ps, hold -8.4 ps, 8 slew and 0 capacitance misses
+    eco: tap clkbuf_pad_column0_2_net, bank pins at 421.9 ps at SS, 5.4 ps before the latest tap; 0 stages of 47.9 ps
+    eco: tap clkbuf_pad_column1_1_net, bank pins at 427.3 ps at SS, 0.0 ps before the latest tap; 0 stages of 32.9 ps
+    eco: tap clkbuf_trunk_4_net, bank pins at 397.1 ps at SS, 30.2 ps before the latest tap; 1 stages of 38.5 ps
+    eco: trimmed setup -27.7 ps, hold 2.2 ps, 8 slew and 0 capacitance misses
+    [INFO RSZ-0034] Found 61 slew violations.
+    [INFO RSZ-0039] Resized 20 instances.
+    [INFO RSZ-0038] Inserted 8 buffers in 42 nets.
+    [INFO RSZ-0094] Found 102 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    eco: repaired setup 5.2 ps, hold 6.4 ps, 0 slew and 0 capacitance misses
+    eco: repaired test-mode hold 6.4 ps
+
+These figures are the step's own timing before its detailed route, on the extraction for
+unchanged nets and the placement estimate for changed ones; the routed and extracted result is
+what counts, and it comes from a full run (trial C3 below). The one stage at column 2's tap moved
+setup by 21.9 ps and hold at FF by 10.6 ps.
