@@ -910,7 +910,7 @@ it would not have closed column 2's gap. The trim therefore moved to the ECO ste
 extraction of the routed run itself.
 
 On C2's extraction, resizing ``clkbuf_trunk_4``, which drives column 2's tap, moved column 2's bank
-pins by -13.3 to +1.1 ps over BUFx4f to BUFx16f, never later, since the smaller cell's lighter
+pins by -9.8 to +1.1 ps over BUFx4f to BUFx16f, never later, since the smaller cell's lighter
 input speeds the stage before it. A stage is added instead. ``flow/scripts/eco.tcl`` now, at the
 top:
 

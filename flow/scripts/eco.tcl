@@ -120,10 +120,10 @@ proc eco_status {label} {
 # M5. Routed, its light-load stages ran faster than estimated, and on the clean rebuild C2 column 2's
 # bank pins arrived about 30 ps before the other columns' at SS, which was most of the top's setup
 # miss (runs/closure.rst, "the clock trunk routed against its estimate"). Resizing the tap's driver
-# on C2's extraction moved column 2 by -13 to +1 ps, never later. So the bank pins behind each tap
-# are compared on the extracted parasitics, and a tap whose banks arrive early by more than half a
-# stage gets whole stages of its driver's type right after that driver, each counted at the driver's
-# own delay, which drives the same net. Returns the nets whose pins changed.
+# on C2's extraction moved column 2's bank pins by -9.8 to +1.1 ps, never later. So the bank pins
+# behind each tap are compared on the extracted parasitics, and a tap whose banks arrive early by
+# more than half a stage gets whole stages of its driver's type right after that driver, each
+# counted at the driver's own delay, which drives the same net. Returns the nets whose pins changed.
 proc eco_net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
