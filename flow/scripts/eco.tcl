@@ -91,12 +91,36 @@ set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_H
 # top under 320 ps that extraction put at up to 337 ps, so slew and load keep the flow's margin (%)
 set ::eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 
-proc eco_status {label} {
+# Setup is judged as sign-off's functional mode judges it, with the scan enable low. The flow's
+# constraints leave the enable free, which times every scan input at the functional period, while
+# sign-off's shift mode gives those paths the test clock's 10 ns. Trial C3's ECO step repaired on
+# the flow's view, where its worst endpoint was column 0's aligner mem_context[11]/SI, and made setup
+# worse (-27.3 to -32.3 ps). Hold keeps the flow's view, which covers both modes' paths.
+proc eco_functional {on} {
+    set port [get_ports -quiet scan_en]
+    if {![llength $port]} {
+        return
+    }
+    if {$on} {
+        set_case_analysis 0 $port
+    } else {
+        unset_case_analysis $port
+    }
+}
+
+proc eco_setup {} {
+    eco_functional 1
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    eco_functional 0
+    return $setup
+}
+
+proc eco_status {label} {
+    set setup [eco_setup]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
-    puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    puts [format "eco: %s setup %.1f ps (scan enable low), hold %.1f ps, %d slew and %d capacitance misses" \
         $label $setup $hold $slews $caps]
     set ::eco_result($label) [list $setup $hold $slews]
     if {$slews > 0 || $caps > 0} {
@@ -121,9 +145,13 @@ proc eco_status {label} {
 # bank pins arrived about 30 ps before the other columns' at SS, which was most of the top's setup
 # miss (runs/closure.rst, "the clock trunk routed against its estimate"). Resizing the tap's driver
 # on C2's extraction moved column 2's bank pins by -9.8 to +1.1 ps, never later. So the bank pins
-# behind each tap are compared on the extracted parasitics, and a tap whose banks arrive early by
-# more than half a stage gets whole stages of its driver's type right after that driver, each
-# counted at the driver's own delay, which drives the same net. Returns the nets whose pins changed.
+# behind each tap are compared on the extracted parasitics, and a tap whose banks arrive more than
+# 5 ps before the latest tap's gets stages of its driver's type right after that driver, one at a
+# time, each kept only when it leaves the tap nearer the latest and worst setup no worse. On trial
+# C3 the stage at column 2's tap brought its banks from -26.9 to -2.5 ps but took setup from -13.8
+# to -27.3 ps, on a scan path that column 2's bank launches from its closing lockup latch on the
+# falling edge into column 0's aligners, so no stage was kept there. Returns the nets whose pins
+# changed.
 proc eco_net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -146,7 +174,8 @@ proc eco_tap_net {bank} {
     error "eco: no tap above [$bank getName]"
 }
 
-proc eco_trunk_trim {} {
+# Mean arrival at SS of the bank pins behind each tap
+proc eco_tap_means {} {
     set block [ord::get_db_block]
     set taps [dict create]
     foreach inst [$block getInsts] {
@@ -155,49 +184,90 @@ proc eco_trunk_trim {} {
             dict lappend taps [$tap getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
         }
     }
-    if {[dict size $taps] < 2} {
+    set means [dict create]
+    dict for {tap arrivals} $taps {
+        dict set means $tap [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    }
+    return $means
+}
+
+# Parasitics after a change: the placement estimate, with the extraction read over it for every
+# net but the changed ones
+proc eco_retime {changed} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner [eco_spef_without $corner $changed]
+    }
+}
+
+proc eco_add_stage {tap} {
+    set block [ord::get_db_block]
+    set net [$block findNet $tap]
+    set driver [eco_net_driver $net]
+    set index 1
+    while {[$block findInst "clkbuf_eco_${tap}_$index"] ne "NULL"} {
+        incr index
+    }
+    set name "clkbuf_eco_${tap}_$index"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set inner [odb::dbNet_create $block ${name}_in]
+    $inner setSigType CLOCK
+    set output [$driver findITerm Y]
+    $output disconnect
+    $output connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    lassign [$driver getLocation] x y
+    $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc eco_remove_stage {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    set inner [[$buffer findITerm A] getNet]
+    set driver [eco_net_driver $inner]
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    [$driver findITerm Y] disconnect
+    odb::dbNet_destroy $inner
+    [$driver findITerm Y] connect $net
+}
+
+proc eco_trunk_trim {} {
+    set means [eco_tap_means]
+    if {[dict size $means] < 2} {
         return {}
     }
-    set means [dict create]
-    set latest -inf
-    dict for {tap arrivals} $taps {
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-        dict set means $tap $mean
-        set latest [expr {max($latest, $mean)}]
-    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set setup [eco_setup]
     set changed {}
     dict for {tap mean} $means {
-        set net [$block findNet $tap]
-        set driver [eco_net_driver $net]
-        set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-            - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-        if {$delay <= 0.0} {
-            error "eco: no delay through [$driver getName]"
-        }
-        set stages [expr {int(round(($latest - $mean) / $delay))}]
-        puts [format "eco: tap %s, bank pins at %.1f ps at SS, %.1f ps before the latest tap; %d stages of %.1f ps" \
-            $tap $mean [expr {$latest - $mean}] $stages $delay]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            set name "clkbuf_eco_${tap}_$stage"
-            while {[$block findInst $name] ne "NULL"} {
-                append name _
+        set miss [expr {$mean - $latest}]
+        puts [format "eco: tap %s, bank pins at %.1f ps at SS, %+.1f ps from the latest tap" $tap $mean $miss]
+        for {set stage 1} {$stage <= 3 && $miss < -5.0} {incr stage} {
+            set buffer [eco_add_stage $tap]
+            set trial [lsort -unique [concat $changed $tap]]
+            eco_retime $trial
+            set after [expr {[dict get [eco_tap_means] $tap] - $latest}]
+            set trial_setup [eco_setup]
+            if {abs($after) < abs($miss) && $trial_setup >= $setup} {
+                puts [format "eco: tap %s +1 stage (%s), %+.1f ps from the latest tap, setup %.1f ps" \
+                    $tap [$buffer getName] $after $trial_setup]
+                set miss $after
+                set setup $trial_setup
+                set changed $trial
+            } else {
+                puts [format "eco: tap %s, a stage would leave it %+.1f ps from the latest tap with setup %.1f ps (%.1f without), so none" \
+                    $tap $after $trial_setup $setup]
+                eco_remove_stage $buffer
+                eco_retime $changed
+                break
             }
-            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-            set inner [odb::dbNet_create $block ${name}_in]
-            $inner setSigType CLOCK
-            set output [$driver findITerm Y]
-            $output disconnect
-            $output connect $inner
-            [$buffer findITerm A] connect $inner
-            [$buffer findITerm Y] connect $net
-            lassign [$driver getLocation] x y
-            $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
-            $buffer setPlacementStatus PLACED
-            set driver $buffer
-            lappend changed $tap
         }
     }
-    return [lsort -unique $changed]
+    return $changed
 }
 
 # Extraction re-encodes every signal wire and drops the router's patch shapes: written after it, the
@@ -231,21 +301,21 @@ foreach inst [$block getInsts] {
 # flow/flow.mk)
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 if {[catch {
+    # Repair estimates the nets that it changes from their placement, as the flow does before global
+    # routing (clock wires as M5), and every other net keeps its extracted parasitics, read over that
+    # estimate (eco_retime). Without an estimate C2's repair timed its new nets by wire-load models
+    # (EST-0027); with the global route's estimate the trial on C2 stopped at RSZ-0074 on an
+    # untouched net.
+    set_wire_rc -clock -layer M5
     set trimmed [eco_trunk_trim]
     global_route -allow_congestion
     global_route -start_incremental
-    # Repair estimates the nets that it changes from their placement, as the flow does before global
-    # routing (clock wires as M5), and every other net keeps its extracted parasitics, read over that
-    # estimate. Without an estimate C2's repair timed its new nets by wire-load models (EST-0027);
-    # with the global route's estimate the trial on C2 stopped at RSZ-0074 on an untouched net.
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner [eco_spef_without $corner $trimmed]
-    }
+    eco_retime $trimmed
     eco_status trimmed
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    eco_functional 1
     repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
+    eco_functional 0
     repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
     if {[llength [get_ports -quiet tck]]} {
         set_case_analysis 1 [get_ports test_mode]
@@ -262,9 +332,21 @@ if {[catch {
     exit 3
 }
 
-# A trial run (ECO_DRY_RUN=1) stops here and writes nothing. On C2's routed top (5_3_fillcell.odb
-# of 90ea0a6) it read: before setup -49.6 ps, hold -8.4 ps, 8 slew misses; one stage at column 2's
-# tap, then setup -27.7, hold +2.2; after repair setup +5.2, hold +6.4, no slew miss.
+# A repair that the step's own timing reads worse than its input is not routed: the input is
+# copied and the step exits with status 3, as for a failed repair
+lassign $::eco_result(before) setup_before hold_before slews_before
+lassign $::eco_result(repaired) setup_repaired hold_repaired slews_repaired
+if {$setup_repaired < min($setup_before, $::eco_setup_margin) - 1.0
+    || $hold_repaired < min($hold_before, $::eco_hold_margin) - 1.0
+    || $slews_repaired > $slews_before} {
+    puts "eco: FAILED, the repair reads worse than its input and is not routed"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 3
+}
+
+# A trial run (ECO_DRY_RUN=1) stops here and writes nothing. On trial C3's routed top it read:
+# before setup -13.8 ps, hold +7.5 ps, 5 slew misses; no stage kept; after repair setup -3.1 ps on
+# the lockup latch's scan path, hold +7.5 ps, no slew miss (runs/closure.rst, trial C3).
 if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
     puts "eco: dry run, nothing written"
     exit 0
