@@ -91,11 +91,11 @@ set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_H
 # top under 320 ps that extraction put at up to 337 ps, so slew and load keep the flow's margin (%)
 set ::eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 
-# Setup is judged as sign-off's functional mode judges it, with the scan enable low. The flow's
-# constraints leave the enable free, which times every scan input at the functional period, while
-# sign-off's shift mode gives those paths the test clock's 10 ns. Trial C3's ECO step repaired on
-# the flow's view, where its worst endpoint was column 0's aligner mem_context[11]/SI, and made setup
-# worse (-27.3 to -32.3 ps). Hold keeps the flow's view, which covers both modes' paths.
+# Setup is judged and repaired with the scan enable held low, as sign-off's functional mode holds
+# it, so that the enable's own paths, which the flow's constraints leave free, do not count. Hold
+# keeps the flow's view, which covers the paths of every mode. The scan inputs stay timed at the
+# functional period even so: on trial C3, with the enable held low, the worst endpoint after the
+# trunk trim was column 0's aligner mem_context[11]/SI, fed from column 2's bank.
 proc eco_functional {on} {
     set port [get_ports -quiet scan_en]
     if {![llength $port]} {
