@@ -5,19 +5,19 @@ elorn_esu,bench_random_elements_per_100_cycles,465
 elorn_esu,bench_result_latency_cycles,93
 elorn_esu,bench_segment_elements_per_100_cycles,400
 elorn_esu,bench_spread_elements_per_100_cycles,800
-elorn_esu,cell_area_um2,9301.98
+elorn_esu,cell_area_um2,9246.93
 elorn_esu,core_area_um2,117573
 elorn_esu,die_area_um2,119150
 elorn_esu,excepted_endpoints,276
 elorn_esu,exceptions,11
-elorn_esu,hold_slack_ns,-0.0115
+elorn_esu,hold_slack_ns,0.00267
 elorn_esu,max_delays_ns,10.943
 elorn_esu,period_ns,0.943
-elorn_esu,power_mw,165.008
-elorn_esu,setup_slack_ns,-0.038835
+elorn_esu,power_mw,164.643
+elorn_esu,setup_slack_ns,-0.013831
 elorn_esu,synth_cells,61379
 elorn_esu,timed_endpoints,75812
-elorn_esu,wire_length_um,675710
+elorn_esu,wire_length_um,668689
 esu_bank,bench_alternating_segment_elements_per_100_cycles,400
 esu_bank,bench_alternating_spread_elements_per_100_cycles,800
 esu_bank,bench_random_elements_per_100_cycles,465
