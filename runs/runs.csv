@@ -27,3 +27,8 @@ elorn_esu,route,-0.0496,,-0.0084,0,0,,90ea0a6 (clean rebuild C2; before the ECO 
 elorn_esu,place,,,,,,,f1670ca (trial C3 to placement on C2's bank views; new scan planner: 1 top hop over 30 um, 34.9 um)
 elorn_esu,eco,-0.1798,,0.0027,0,0,,90ea0a6 (clean rebuild C2; ECO step's result, extracted: 143 cells changed, every net routed again; set aside)
 elorn_esu,finish,-0.0496,-1.715,-0.0084,0,0,9416,90ea0a6 (clean rebuild C2; finished from the routed database before the ECO step; SIGNOFF OPEN on slack and electrical)
+elorn_esu,cts,,,,,,,12cd3d5 (trial C3 on f1670ca's placement; 3807 hold buffers; register groups west/column0/column1)
+elorn_esu,grt,,,,0,,,12cd3d5 (trial C3; no overflow; 486 hold buffers in its repair)
+elorn_esu,route,-0.0138,,0.0075,0,0,,12cd3d5 (trial C3; the ECO step's extraction and the flow's constraints; 5 slew misses)
+elorn_esu,eco,,,,,,,ffc60c8 (trial C3; stopped with a Tcl error after its repair because the script was edited while it ran; no database; its own timing read -32.3 ps after a trunk stage)
+elorn_esu,finish,-0.0138,-0.0696,0.0027,0,0,9247,12cd3d5 (trial C3; finished from the routed database without an ECO step; SIGNOFF FAIL on record; open slack and electrical)
