@@ -12,16 +12,20 @@ in [doc/interface.rst](doc/interface.rst) and the plan review is in
 
 ![routed top level, clean rebuild C2](runs/elorn_esu_routed.png)
 
-The design is **not signed off**. The second clean rebuild (run C2: `make signoff` from an empty
-build folder at 90ea0a6, see [runs/closure.rst](runs/closure.rst), section Clean rebuild C2) gives
-**SIGNOFF PASS** for the bank `esu_bank`, also under `--release`, and leaves the top `elorn_esu`
-open on slack and electrical only (`SIGNOFF OPEN elorn_esu (not signed off): 28 passed; open:
-slack, electrical`): setup misses by 49.6 ps at SS between column 0's and column 2's
-clock groups, hold by 8.4 ps at FF, and slew reaches 375 ps on column 2's aligners. The flat checks
-miss clock insertion and skew. The top's ECO step ran to its end for the first time but made setup
-worse (HB1xp67 hold cells on a long wire), so C2's top is the routed database from before it, and
-the steps after the layout were run by hand as `make signoff` runs them. Every miss is listed below
-and in [signoff/pending](signoff/pending). No release has been made.
+The design is **not signed off**. The last complete clean rebuild (run C2: `make signoff` from an
+empty build folder at 90ea0a6, see [runs/closure.rst](runs/closure.rst), section Clean rebuild C2)
+gives **SIGNOFF PASS** for the bank `esu_bank`, also under `--release`, and leaves the top
+`elorn_esu` open on slack and electrical (setup -49.6 ps at SS, hold -8.4 ps at FF, slew 375 ps).
+Trial C3 (the same flow with the region scan planner, routed and signed off without an ECO step;
+section Trial C3) brings the top to setup -13.8 ps at SS on 12 endpoints, hold met in every mode
+and corner (+2.7 ps at FF), slew 359 ps on 5 pins and one scan hop over 30 um (35.3 um), with every
+other sign-off check passing but `record`, whose file then held an older run's figures and now
+holds C3's. A dry run of the reworked ECO step on C3's routed database repairs the slew misses and
+brings setup to -3.1 ps in the step's own timing; it has not yet been through detailed routing. The
+clean rebuild C4 (`make signoff` from an empty folder, started at b5bdaee; its checkout was moved to
+e676b84, which changes only the ECO script and records, before its top reached the ECO step) was
+still running when this was written. Every miss is listed below and in
+[signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
 
@@ -41,33 +45,34 @@ limits):
 
 ## Targets and results
 
-Figures come from the clean rebuild C2 (flow of 90ea0a6) and its sign-off runs, unless another run
-is named. C2's routed bank is byte-identical to run B10's and C1's.
+Figures come from the clean rebuild C2 (flow of 90ea0a6) and its sign-off runs, or from trial C3
+(top placed at f1670ca, tree and routing at 12cd3d5, no ECO step) where named. C2's routed bank is
+byte-identical to run B10's and C1's, and C3 uses it.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | spread data, elements per 100 cycles | at least 800 | 800 | bench `test=workload` |
 | one segment, elements per 100 cycles | at least 400 | 400 | bench `test=workload` |
 | latency after the last deposit | at most 96 cycles | 93 | bench |
-| bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off C2 |
-| coverage, lines / branches | 90% / 90% | 98.4% / 97.8% (bank run) | sign-off C2 |
+| bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off C2, C3 |
+| coverage, lines / branches | 90% / 90% | 99.4% / 98.9% (top run) | sign-off C3 |
 | bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | sign-off C2 |
-| top setup at SS | 0 ps | -49.6 ps, 112 endpoints, column 0's transport to column 2's aligner port registers (C1 -53.5, A6 -38.8) | sign-off C2 |
-| top hold at FF | 0 ps | -8.4 ps in every mode, column 2's aligner scan path (C1 -0.1) | sign-off C2 |
-| flat setup / hold | 0 ps | -49.6 ps SS (112 endpoints) / -8.4 ps FF (12) | `scripts/flat_timing.py`, C2 |
-| clock insertion, flat | at most 600 ps | 621.7 to 751.5 ps SS, 495.8 to 601.3 TT, 419.2 to 521.5 FF | same |
-| clock skew, flat | at most 100 ps | 129.8 ps SS, 105.5 ps TT, 102.3 ps FF (C1 141, 116, 106) | same |
+| top setup at SS | 0 ps | -13.8 ps, 12 endpoints, transport to the aligners' port registers (C2 -49.6, C1 -53.5, A6 -38.8) | sign-off C3 |
+| top hold | 0 ps | +2.7 ps at FF, +20.2 at TT, +41.9 at SS; shift and capture +2.9 at FF (C2 -8.4 at FF) | sign-off C3 |
+| flat setup / hold | 0 ps | -13.8 ps SS (13 endpoints) / -7.1 ps FF on `rst_n` and `res_ready` to their first registers | `scripts/flat_timing.py`, C3 |
+| clock insertion, flat | at most 600 ps | 625.1 to 752.9 ps SS (rising edge 625.1 to 690.6), 501.7 to 583.7 TT, 426.1 to 504.6 FF | same |
+| clock skew, flat | at most 100 ps | 127.8 ps SS, 82.0 TT, 78.5 FF over all sinks; at SS the rising-edge sinks span 65.5 ps and the rest is the lockup latches' falling edge (C2 129.8, 105.5, 102.3) | same |
 | clock-pin slew | 60 ps at TT | 35.9 ps | same |
-| slew | 320 ps | bank 270 ps; top 375 ps on column 2's aligners (C1 340) | sign-off B10, C2 |
+| slew | 320 ps | bank 270 ps; top 359.3 ps on 5 pins of column 2's aligners (C2 375 on 8) | sign-off B10, C3 |
 | ring hops | close in one cycle | bank sender 139 ps of its 170 ps share; no flat miss on a ring path | B10, flat C2 |
-| SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.3% of cells | `scripts/check_physical.py`, C2 |
+| SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.3% of cells | `scripts/check_physical.py`, C3 |
 | top channels | at most 12 um | 6.01 um | same |
-| hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,391 (A5) -> 10,319 (input 2,755, scan 6,108, internal 1,456) | `scripts/hold_buffers.py`, C2 |
-| routing | no overflow, no marker | 0 and 0 at both levels; sign-off's routing passes at both levels | sign-off C2 |
-| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS | sign-off C2 |
-| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C2 |
-| scan hops | 30 um except across a lockup latch | bank 28.8 um; top 65 hops over, longest 290.3 um; with the new planner (trial C3, placed) 1 hop over, 34.9 um | same |
-| scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C2 |
+| hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,420 (input 3,011, scan 6,228, internal 1,181) | `scripts/hold_buffers.py`, C3 |
+| routing | no overflow, no marker | 0 and 0 at both levels; sign-off's routing passes at both levels | sign-off C2, C3 |
+| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS; stacked at 1.25 times 2.29% / 2.24% (limit 3%) | sign-off C3, `scripts/ir_scaling.py` |
+| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C3 |
+| scan hops | 30 um except across a lockup latch | bank 28.8 um; top 1 hop over, 35.3 um (C2: 65, longest 290.3 um) | same |
+| scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C3 |
 
 ## Status
 
@@ -77,33 +82,35 @@ Closed:
 - the ring budget (design review T1) and the clock plan's review (rows K1 to K10);
 - the bank: SIGNOFF PASS on the clean rebuild C2, also under `--release`, with bank hold buffers
   cut by 38% since B9;
-- at the top, every sign-off check but slack and electrical, DRC, LVS and levels among them (C2);
+- at the top, every sign-off check but slack and electrical, DRC, LVS and levels among them (C2,
+  and C3 but for `record`);
+- top hold in every mode and corner (C3; C2 missed by 8.4 ps);
 - the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
-- top IR drop: 1.59% VDD and 1.55% VSS against 1.8% (C2, an estimate on the abstract SRAM model);
+- top IR drop: 1.59% VDD and 1.55% VSS against 1.8% (C2 and C3, an estimate on the abstract SRAM
+  model);
 - chain 0 and the gate-level flush of all 24 chains, and BIST with a stuck cell read through the
-  TAP, on C2's final netlists;
-- the flow repeats: C2's bank is byte-identical to B10's and C1's;
-- the ECO step's global route before repair (RSZ-0074 on C1): its repair now runs to its end, on
-  a forced bank trial with no routing violation after it.
+  TAP, on C2's and C3's final netlists;
+- the flow repeats: C2's bank is byte-identical to B10's and C1's, and C4's top placement and tree
+  to C3's;
+- scan hops at the top: 1 over 30 um (35.3 um) with the region planner, against 65 (C3, routed).
 
 Open, with the reason (rows in [signoff/pending](signoff/pending)):
 
-- top and flat setup -49.6 ps at SS (112 endpoints) between column 0's transport and column 2's
-  aligner port registers. The trunk was balanced on the flow's estimate, which prices every clock
-  wire as M5; routed, two light-load trunk stages run 16 and 19 ps faster than estimated, so column
-  2's branch arrives 30 ps early against 8 to 13 ps for the others (runs/closure.rst, C2). The 5%
-  derate on the clock that the two groups do not share adds about 45 ps. The next step is a
-  balance after global routing on layer-aware parasitics. Three designs of the tree have missed
-  this target (A6 -38.8, C1 -53.5, C2 -49.6 ps);
-- clock insertion 621.7 to 751.5 ps at SS against 600 and skew 129.8 / 105.5 / 102.3 ps against
-  100: the trunk from the corner pin takes about 290 ps and the bank's tree 235 ps;
-- hold -8.4 ps at FF on column 2's aligner scan path, at the top and flat;
-- slew up to 375 ps on column 2's aligners;
-- 65 scan hops over 30 um at the top in C2 (longest 290.3 um). The cause is found, and the new
-  planner (f1670ca) leaves 1 hop of 34.9 um on trial C3's placement; it has not been routed;
-- the ECO step at the top made setup worse (-179.8 ps), by HB1xp67 hold cells that the session
-  did not leave out. The fixes (the flow's cell list, and no worse result kept) are committed and
-  have not been through a run;
+- top and flat setup -13.8 ps at SS (C3, 12 endpoints) from the transport to the aligners' port
+  registers. On the extraction column 2's bank pins arrive 26.9 ps and column 0's 23.2 ps before
+  column 1's, because the trunk is balanced on the flow's estimate. The ECO step now measures the
+  taps on the extraction and adds a stage only where setup does not suffer; on C3 none qualified,
+  because column 2's bank launches a half-cycle scan path from its lockup latch into column 0's
+  aligners. Its dry run repairs setup to -3.1 ps in its own timing; a routed result is due from C4;
+- slew 359 ps on 5 pins of column 2's aligners, which are placed over column 1's spine (C3); the
+  ECO dry run repairs them;
+- clock insertion 625 to 753 ps at SS against 600; skew 127.8 ps at SS against 100 over all
+  sinks, 65.5 ps over the rising-edge sinks;
+- flat hold -7.1 ps at FF on two input-port paths that the top's sign-off reads at +2.7 and +3.0
+  ps, not yet traced;
+- one scan hop of 35.3 um (chain 10);
+- column 0's tap driver stands one padding pitch from its tap (135 um of wire, about 50 ps at SS),
+  from a parity slip in `clock_trunk.tcl` that C3 and C4 carry;
 - no release has been made.
 
 ## Running it
@@ -125,7 +132,7 @@ pending rows, none of which `make ci` reads.
 builds both levels from RTL to GDS with the ECO stage, writes the bank's views, signs off the bank
 and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
 (`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
-Its runs from an empty folder (C1 and C2, about five hours on eight cores) are recorded in
+Its runs from an empty folder (C1 and C2, about five hours on eight cores; C4 under way) are recorded in
 runs/closure.rst with the steps that were run by hand: in C2, the top was finished from its
 routed database after its ECO step made timing worse. The flow stages are also
 reachable one at a time with `make -f flow/flow.mk bank-synth ... bank-finish
