@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top level, clean rebuild C2](runs/elorn_esu_routed.png)
+![routed top level, trial C3 (flow/scripts/routed_picture.tcl on its 6_final.odb)](runs/elorn_esu_routed.png)
 
 The design is **not signed off**. The last complete clean rebuild (run C2: `make signoff` from an
 empty build folder at 90ea0a6, see [runs/closure.rst](runs/closure.rst), section Clean rebuild C2)
