@@ -107,7 +107,8 @@ Open, with the reason (rows in [signoff/pending](signoff/pending)):
 - clock insertion 625 to 753 ps at SS against 600; skew 127.8 ps at SS against 100 over all
   sinks, 65.5 ps over the rising-edge sinks;
 - flat hold -7.1 ps at FF on two input-port paths that the top's sign-off reads at +2.7 and +3.0
-  ps, not yet traced;
+  ps: the input delays follow the mean register arrival, and flat timing, which sees the banks'
+  registers, takes a reference pin 9.8 ps earlier than the top's sign-off does;
 - one scan hop of 35.3 um (chain 10);
 - column 0's tap driver stands one padding pitch from its tap (135 um of wire, about 50 ps at SS),
   from a parity slip in `clock_trunk.tcl` that C3 and C4 carry;
