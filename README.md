@@ -124,9 +124,9 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. On 15 cores it took 24 minutes on a clean clone of 54f6068 with an
-empty HOME. The commits after it change documents, records, the picture and the texts of the
-pending rows, none of which `make ci` reads.
+`scripts/check_floorplan.py`. It passed in 28 minutes on a clean clone of 7b57fcb with an empty
+HOME, on 15 cores shared with a flow run. The commits after it change documents, records and the
+pending rows' texts, none of which `make ci` reads.
 
     make signoff
 
