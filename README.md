@@ -125,8 +125,8 @@ both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
 `scripts/check_floorplan.py`. It passed in 28 minutes on a clean clone of 7b57fcb with an empty
-HOME, on 15 cores shared with a flow run. The commits after it change documents, records and the
-pending rows' texts, none of which `make ci` reads.
+HOME, on 15 cores shared with a flow run. The commits after it change only documents, records and
+the wording of pending rows.
 
     make signoff
 
