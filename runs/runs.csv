@@ -32,3 +32,6 @@ elorn_esu,grt,,,,0,,,12cd3d5 (trial C3; no overflow; 486 hold buffers in its rep
 elorn_esu,route,-0.0138,,0.0075,0,0,,12cd3d5 (trial C3; the ECO step's extraction and the flow's constraints; 5 slew misses)
 elorn_esu,eco,,,,,,,ffc60c8 (trial C3; stopped with a Tcl error after its repair because the script was edited while it ran; no database; its own timing read -32.3 ps after a trunk stage)
 elorn_esu,finish,-0.0138,-0.0696,0.0027,0,0,9247,12cd3d5 (trial C3; finished from the routed database without an ECO step; SIGNOFF FAIL on record; open slack and electrical)
+esu_bank,route,0.0090,0.000,0.0167,0,0,4436,b5bdaee (clean rebuild C4; routed database identical to B10 and C2; ECO found nothing to repair)
+elorn_esu,route,-0.0138,,0.0075,0,0,,b5bdaee (clean rebuild C4; routed database identical to trial C3's; the ECO step's extraction and the flow's constraints)
+elorn_esu,eco,0.0012,,0.0066,0,0,,e676b84 (clean rebuild C4; the ECO step's own extraction with scan_en low; 37 cells changed, every net routed again; 1 slew miss of 323.2 ps)
