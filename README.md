@@ -23,8 +23,11 @@ other sign-off check passing but `record`, whose file then held an older run's f
 holds C3's. A dry run of the reworked ECO step on C3's routed database repairs the slew misses and
 brings setup to -3.1 ps in the step's own timing; it has not yet been through detailed routing. The
 clean rebuild C4 (`make signoff` from an empty folder, started at b5bdaee; its checkout was moved to
-e676b84, which changes only the ECO script and records, before its top reached the ECO step) was
-still running when this was written. Every miss is listed below and in
+e676b84, which changes only the ECO script, before its top reached the ECO step, and to 9c7e5bf,
+which changes records, before sign-off) reproduced C3's layout stage by stage, and its ECO step,
+the first routed run of the reworked step, took the top to setup +1.2 ps, hold +6.6 ps and one
+slew miss (323.2 ps) on the step's own extraction. C4's sign-off was still to come when this was
+written (section Clean rebuild C4). Every miss is listed below and in
 [signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
@@ -101,9 +104,10 @@ Open, with the reason (rows in [signoff/pending](signoff/pending)):
   column 1's, because the trunk is balanced on the flow's estimate. The ECO step now measures the
   taps on the extraction and adds a stage only where setup does not suffer; on C3 none qualified,
   because column 2's bank launches a half-cycle scan path from its lockup latch into column 0's
-  aligners. Its dry run repairs setup to -3.1 ps in its own timing; a routed result is due from C4;
-- slew 359 ps on 5 pins of column 2's aligners, which are placed over column 1's spine (C3); the
-  ECO dry run repairs them;
+  aligners. Its dry run repairs setup to -3.1 ps in its own timing, and C4's routed ECO step reads +1.2 ps
+  on its own extraction; sign-off's reading is due from C4;
+- slew 359 ps on 5 pins of column 2's aligners, which are placed over column 1's spine (C3); C4's
+  ECO step leaves one at 323.2 ps;
 - clock insertion 625 to 753 ps at SS against 600; skew 127.8 ps at SS against 100 over all
   sinks, 65.5 ps over the rising-edge sinks;
 - flat hold -7.1 ps at FF on two input-port paths that the top's sign-off reads at +2.7 and +3.0
