@@ -26,8 +26,11 @@ clean rebuild C4 (`make signoff` from an empty folder, started at b5bdaee; its c
 e676b84, which changes only the ECO script, before its top reached the ECO step, and to 9c7e5bf,
 which changes records, before sign-off) reproduced C3's layout stage by stage, and its ECO step,
 the first routed run of the reworked step, took the top to setup +1.2 ps, hold +6.6 ps and one
-slew miss (323.2 ps) on the step's own extraction. C4's sign-off was still to come when this was
-written (section Clean rebuild C4). Every miss is listed below and in
+slew miss (323.2 ps) on the step's own extraction. C4's sign-off gives **SIGNOFF PASS** for the
+bank, and at the top passes every setup and hold item in every mode and corner (setup +1.2 ps at
+SS, hold +1.9 ps at FF, +0.4 ps in shift and capture at FF); its slack check failed only because
+the pending row for it had nothing left to cover (removed in c424f4a), and electrical stays open on
+one pin at 323.2 ps against 320 ps (section Clean rebuild C4). Every miss is listed below and in
 [signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
@@ -60,13 +63,13 @@ byte-identical to run B10's and C1's, and C3 uses it.
 | bench runs | all pass | every run at both levels and on both netlists (gatesim) | sign-off C2, C3 |
 | coverage, lines / branches | 90% / 90% | 99.4% / 98.9% (top run) | sign-off C3 |
 | bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | sign-off C2 |
-| top setup at SS | 0 ps | -13.8 ps, 12 endpoints, transport to the aligners' port registers (C2 -49.6, C1 -53.5, A6 -38.8) | sign-off C3 |
-| top hold | 0 ps | +2.7 ps at FF, +20.2 at TT, +41.9 at SS; shift and capture +2.9 at FF (C2 -8.4 at FF) | sign-off C3 |
+| top setup at SS | 0 ps | +1.2 ps, func and mbist (C3 before an ECO step -13.8, C2 -49.6, C1 -53.5, A6 -38.8) | sign-off C4 |
+| top hold | 0 ps | +1.9 ps at FF, +19.3 at TT, +40.6 at SS; shift and capture +0.4 at FF (C3 +2.7, C2 -8.4 at FF) | sign-off C4 |
 | flat setup / hold | 0 ps | -13.8 ps SS (13 endpoints) / -7.1 ps FF on `rst_n` and `res_ready` to their first registers | `scripts/flat_timing.py`, C3 |
 | clock insertion, flat | at most 600 ps | 625.1 to 752.9 ps SS (rising edge 625.1 to 690.6), 501.7 to 583.7 TT, 426.1 to 504.6 FF | same |
 | clock skew, flat | at most 100 ps | 127.8 ps SS, 82.0 TT, 78.5 FF over all sinks; at SS the rising-edge sinks span 65.5 ps and the rest is the lockup latches' falling edge (C2 129.8, 105.5, 102.3) | same |
 | clock-pin slew | 60 ps at TT | 35.9 ps | same |
-| slew | 320 ps | bank 270 ps; top 359.3 ps on 5 pins of column 2's aligners (C2 375 on 8) | sign-off B10, C3 |
+| slew | 320 ps | bank 270 ps; top 323.2 ps on 1 pin of column 2's aligners after the ECO step (C3 359.3 on 5, C2 375 on 8) | sign-off B10, C4 |
 | ring hops | close in one cycle | bank sender 139 ps of its 170 ps share; no flat miss on a ring path | B10, flat C2 |
 | SLVT share | at most 28% | bank 18.1%, top 0%, flat 13.3% of cells | `scripts/check_physical.py`, C3 |
 | top channels | at most 12 um | 6.01 um | same |
@@ -99,15 +102,14 @@ Closed:
 
 Open, with the reason (rows in [signoff/pending](signoff/pending)):
 
-- top and flat setup -13.8 ps at SS (C3, 12 endpoints) from the transport to the aligners' port
-  registers. On the extraction column 2's bank pins arrive 26.9 ps and column 0's 23.2 ps before
-  column 1's, because the trunk is balanced on the flow's estimate. The ECO step now measures the
-  taps on the extraction and adds a stage only where setup does not suffer; on C3 none qualified,
-  because column 2's bank launches a half-cycle scan path from its lockup latch into column 0's
-  aligners. Its dry run repairs setup to -3.1 ps in its own timing, and C4's routed ECO step reads +1.2 ps
-  on its own extraction; sign-off's reading is due from C4;
-- slew 359 ps on 5 pins of column 2's aligners, which are placed over column 1's spine (C3); C4's
-  ECO step leaves one at 323.2 ps;
+- top timing closes only by the ECO step's repair and with little margin (C4: setup +1.2 ps at
+  SS, hold +0.4 ps in shift at FF). Before it the top misses setup by 13.8 ps (C3): on the
+  extraction column 2's bank pins arrive 26.9 ps and column 0's 23.2 ps before column 1's, because
+  the trunk is balanced on the flow's estimate. The step measures the taps on the extraction and
+  adds a stage only where setup does not suffer; none qualified, because column 2's bank launches
+  a half-cycle scan path from its lockup latch into column 0's aligners;
+- slew 323.2 ps on one pin of column 2's aligners after C4's ECO step (limit 320), which are placed
+  over column 1's spine;
 - clock insertion 625 to 753 ps at SS against 600; skew 127.8 ps at SS against 100 over all
   sinks, 65.5 ps over the rising-edge sinks;
 - flat hold -7.1 ps at FF on two input-port paths that the top's sign-off reads at +2.7 and +3.0
