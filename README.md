@@ -90,7 +90,8 @@ Closed:
   cut by 38% since B9;
 - at the top, every sign-off check but slack and electrical, DRC, LVS and levels among them (C2,
   and C3 but for `record`);
-- top hold in every mode and corner (C3; C2 missed by 8.4 ps);
+- top setup and hold in every mode and corner in sign-off, after the ECO step (C4; C3 before an
+  ECO step missed setup by 13.8 ps, C2 missed both);
 - the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
 - top IR drop: 1.59% VDD and 1.55% VSS against 1.8% (C2 and C3, an estimate on the abstract SRAM
   model);
