@@ -35,3 +35,4 @@ elorn_esu,finish,-0.0138,-0.0696,0.0027,0,0,9247,12cd3d5 (trial C3; finished fro
 esu_bank,route,0.0090,0.000,0.0167,0,0,4436,b5bdaee (clean rebuild C4; routed database identical to B10 and C2; ECO found nothing to repair)
 elorn_esu,route,-0.0138,,0.0075,0,0,,b5bdaee (clean rebuild C4; routed database identical to trial C3's; the ECO step's extraction and the flow's constraints)
 elorn_esu,eco,0.0012,,0.0066,0,0,,e676b84 (clean rebuild C4; the ECO step's own extraction with scan_en low; 37 cells changed, every net routed again; 1 slew miss of 323.2 ps)
+elorn_esu,finish,0.0012,0.000,0.0004,0,0,9248,9c7e5bf (clean rebuild C4; from the ECO step's database; sign-off setup and hold pass in every mode; SIGNOFF FAIL on the stale pending row for slack; open electrical, 1 pin at 323.2 ps)
