@@ -65,9 +65,9 @@ byte-identical to run B10's and C1's, and C3 uses it.
 | bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | sign-off C2 |
 | top setup at SS | 0 ps | +1.2 ps, func and mbist (C3 before an ECO step -13.8, C2 -49.6, C1 -53.5, A6 -38.8) | sign-off C4 |
 | top hold | 0 ps | +1.9 ps at FF, +19.3 at TT, +40.6 at SS; shift and capture +0.4 at FF (C3 +2.7, C2 -8.4 at FF) | sign-off C4 |
-| flat setup / hold | 0 ps | -13.8 ps SS (13 endpoints) / -7.1 ps FF on `rst_n` and `res_ready` to their first registers | `scripts/flat_timing.py`, C3 |
-| clock insertion, flat | at most 600 ps | 625.1 to 752.9 ps SS (rising edge 625.1 to 690.6), 501.7 to 583.7 TT, 426.1 to 504.6 FF | same |
-| clock skew, flat | at most 100 ps | 127.8 ps SS, 82.0 TT, 78.5 FF over all sinks; at SS the rising-edge sinks span 65.5 ps and the rest is the lockup latches' falling edge (C2 129.8, 105.5, 102.3) | same |
+| flat setup / hold | 0 ps | -2.4 ps SS on one lockup latch's scan path that the top's sign-off passes / -5.1 ps FF (func), -6.6 (capture) on `rst_n` and `res_ready` to their first registers | `scripts/flat_timing.py`, C4 |
+| clock insertion, flat | at most 600 ps | 626.9 to 754.0 ps SS (rising edge 626.9 to 694.5), 503.2 to 585.6 TT, 427.5 to 506.4 FF | same |
+| clock skew, flat | at most 100 ps | 127.1 ps SS, 82.4 TT, 78.9 FF over all sinks; at SS the rising-edge sinks span 67.6 ps and the rest is the lockup latches' falling edge (C2 129.8, 105.5, 102.3) | same |
 | clock-pin slew | 60 ps at TT | 35.9 ps | same |
 | slew | 320 ps | bank 270 ps; top 323.2 ps on 1 pin of column 2's aligners after the ECO step (C3 359.3 on 5, C2 375 on 8) | sign-off B10, C4 |
 | ring hops | close in one cycle | bank sender 139 ps of its 170 ps share; no flat miss on a ring path | B10, flat C2 |
