@@ -30,7 +30,9 @@ slew miss (323.2 ps) on the step's own extraction. C4's sign-off gives **SIGNOFF
 bank, and at the top passes every setup and hold item in every mode and corner (setup +1.2 ps at
 SS, hold +1.9 ps at FF, +0.4 ps in shift and capture at FF); its slack check failed only because
 the pending row for it had nothing left to cover (removed in c424f4a), and electrical stays open on
-one pin at 323.2 ps against 320 ps (section Clean rebuild C4). Every miss is listed below and in
+one pin at 323.2 ps against 320 ps. Signed off again from a clean clone of c424f4a on C4's build
+folder, the top reads `SIGNOFF OPEN elorn_esu (not signed off): 29 passed; open: electrical`
+(section Clean rebuild C4). Every miss is listed below and in
 [signoff/pending](signoff/pending). No release has been made.
 
 ## RTL freeze
