@@ -95,7 +95,7 @@ signoff: layout
 	$(MAKE) signoff-bank; status=$$?; \
 	$(MAKE) -k -j3 signoff-top own-checks handoff || status=1; \
 	$(MAKE) ir-scaling || status=1; \
-	for failed in $(BANK_RESULTS)/eco.failed $(TOP_RESULTS)/eco.failed; do \
+	for failed in $(BANK_RESULTS)/eco.failed $(TOP_RESULTS)/eco.failed $(TOP_RESULTS)/eco_resize.failed; do \
 	    if [ -e $$failed ]; then echo "make signoff: the ECO stage failed ($$failed)"; status=1; fi; \
 	done; \
 	    echo "make signoff: see build/signoff/*/report.json and $(CHECKS)"; exit $$status

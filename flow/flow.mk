@@ -74,15 +74,16 @@ ECO_RUN = ECO_WORK=$(dir $@) ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_RULES=$(FLOW_HO
     MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(2) \
     ECO_SLOW_LIBS="$$($(1) -s --no-print-directory print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
     ECO_FAST_LIBS="$$($(1) -s --no-print-directory print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
-    ECO_ODB_IN=$(dir $@)5_3_fillcell.odb ECO_SDC=$(dir $@)5_route.sdc ECO_ODB_OUT=$@ \
-    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco.tcl
+    ECO_ODB_IN=$(dir $@)$(3) ECO_SDC=$(dir $@)5_route.sdc ECO_ODB_OUT=$@ $(5) \
+    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/$(4)
 
-# Status 3 is a repair that stopped with an error: the stage has copied the routed database, the
-# layout goes on so that sign-off shows every miss, and eco.failed makes 'make signoff' fail
+# Status 3 is a repair that stopped with an error or read worse than its input: the stage has
+# copied its input, the layout goes on so that sign-off shows every miss, and the marker file
+# (eco.failed, eco_resize.failed) makes 'make signoff' fail
 define ECO_CHECKED
-	status=0; $(1) > $(2) 2>&1 || status=$$?; \
-	if [ $$status = 3 ]; then touch $(3)/eco.failed; grep '^eco:' $(2); \
-	elif [ $$status != 0 ]; then exit $$status; else rm -f $(3)/eco.failed; fi
+	status=0; $(1) >> $(2) 2>&1 || status=$$?; \
+	if [ $$status = 3 ]; then touch $(3); grep '^eco' $(2); \
+	elif [ $$status != 0 ]; then exit $$status; else rm -f $(3); fi
 endef
 
 # Flat timing reads hold inside a bank a few picoseconds worse than the bank alone, and sign-off
@@ -92,11 +93,28 @@ TOP_ECO_HOLD_MARGIN = 6
 .PHONY: bank-eco top-eco
 
 $(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(call ECO_CHECKED,$(call ECO_RUN,$(BANK_FLOW),M6),$(BANK_BUILD)/logs/eco.log,$(BANK_RESULTS))
+	rm -f $(BANK_BUILD)/logs/eco.log
+	$(call ECO_CHECKED,$(call ECO_RUN,$(BANK_FLOW),M6,5_3_fillcell.odb,eco.tcl),$(BANK_BUILD)/logs/eco.log,$(BANK_RESULTS)/eco.failed)
 	cp $@ $(BANK_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(call ECO_RUN,$(TOP_FLOW),M7),$(TOP_BUILD)/logs/eco.log,$(TOP_RESULTS))
+	rm -f $(TOP_BUILD)/logs/eco.log
+	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(call ECO_RUN,$(TOP_FLOW),M7,5_3_fillcell.odb,eco.tcl),$(TOP_BUILD)/logs/eco.log,$(TOP_RESULTS)/eco.failed)
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+# SECOND ECO ROUND (top)
+# flow/scripts/eco_resize.tcl on the ECO stage's result: input hold margin, drivers of slew and load
+# misses upsized in place, and only the changed nets routed. It reads the extraction that a session
+# of its own writes (flow/scripts/eco_extract.tcl). The input ports keep TOP_ECO_INPUT_HOLD_MARGIN
+# of hold above the stage's margin, since flat timing reads their reference pin earlier (ps)
+TOP_ECO_INPUT_HOLD_MARGIN = 10
+
+$(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_resize.tcl flow/scripts/eco_extract.tcl
+	rm -f $(TOP_BUILD)/logs/eco_resize.log
+	ECO_ODB_IN=$< ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(dir $@)eco_resize_in.spef \
+	    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco_extract.tcl > $(TOP_BUILD)/logs/eco_resize.log 2>&1
+	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
+	    $(call ECO_RUN,$(TOP_FLOW),M7,5_4_eco.odb,eco_resize.tcl,ECO_SPEF=$(dir $@)eco_resize_in.spef),$(TOP_BUILD)/logs/eco_resize.log,$(TOP_RESULTS)/eco_resize.failed)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 bank-eco: $(BANK_BUILD)/floorplan/area.mk
@@ -105,7 +123,7 @@ bank-eco: $(BANK_BUILD)/floorplan/area.mk
 
 top-eco: $(TOP_BUILD)/floorplan/area.mk
 	$(TOP_FLOW) route
-	$(MAKE) $(TOP_RESULTS)/5_4_eco.odb
+	$(MAKE) $(TOP_RESULTS)/5_5_eco_resize.odb
 
 # PICTURES
 # Placed levels as density maps, and the top's global route of the placed cells as a congestion map

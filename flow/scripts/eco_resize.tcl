@@ -1,0 +1,278 @@
+# SECOND ECO ROUND: CHANGES IN PLACE, ROUTING OF THE CHANGED NETS ONLY
+# The ECO stage (eco.tcl) routes every signal net again from its guides, and that moves wires that it
+# did not change: on the clean rebuild C4 the net from an INVx1 of column 2's aligners to bank 3's
+# port_chunk[6] grew from 11.5 to 19.3 fF, and its driver read 323.2 ps against the 320 ps limit.
+# This round reads the extraction of the ECO stage's result (flow/scripts/eco_extract.tcl, a session
+# of its own), and
+# - gives the input ports' paths ECO_INPUT_HOLD_MARGIN of hold above the stage's margin (see INPUT
+#   HOLD below),
+# - upsizes the driver of each slew or load miss to the smallest cell of its family and threshold
+#   that brings its net under 95% of the limit without adding a miss elsewhere,
+# then legalizes only the cells that it changed, destroys the wires of their nets, and routes those
+# nets; every other net keeps its wires. A result that its own extraction reads worse than its input
+# is not kept: the input is copied and the script exits with status 3 (see flow/flow.mk).
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+read_db $::env(ECO_ODB_IN)
+read_sdc $::env(ECO_SDC)
+foreach pattern $::env(ECO_DONT_USE) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+source $::env(ECO_RC)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# New nets are estimated from their placement, every other net is read from the extraction
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
+set eco_input_hold_margin [expr {[info exists ::env(ECO_INPUT_HOLD_MARGIN)] ? $::env(ECO_INPUT_HOLD_MARGIN) : 0.0}]
+set eco_slew_fraction 0.95
+
+# Setup is read with the scan enable held low, as in the ECO stage and sign-off's functional mode
+proc eco2_status {label} {
+    set port [get_ports -quiet scan_en]
+    if {[llength $port]} {
+        set_case_analysis 0 $port
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {[llength $port]} {
+        unset_case_analysis $port
+    }
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set test_hold $hold
+    if {[llength [get_ports -quiet tck]]} {
+        set_case_analysis 1 [get_ports test_mode]
+        set test_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "eco2: %s setup %.1f ps (scan enable low), hold %.1f ps, test-mode hold %.1f ps, %d slew and %d capacitance misses" \
+        $label $setup $hold $test_hold $slews $caps]
+    if {$slews > 0 || $caps > 0} {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    return [list $setup [expr {min($hold, $test_hold)}] [expr {$slews + $caps}]]
+}
+
+# The misses that report_check_types lists, as {kind pin limit}
+proc eco2_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set misses {}
+    set kind {}
+    foreach line [split $text "\n"] {
+        if {$line eq "max slew"} {
+            set kind slew
+        } elseif {$line eq "max capacitance"} {
+            set kind capacitance
+        } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
+            if {$kind eq {}} {
+                error "eco2: violator before a section header: $line"
+            }
+            lappend misses [list $kind $pin $limit]
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "eco2: unparsed violator line: $line"
+        }
+    }
+    return $misses
+}
+
+# Larger cells of the same family and threshold, smallest first, leaving out the flow's dont-use cells
+proc eco2_larger {cell} {
+    set name [get_name $cell]
+    if {![regexp {^(.*)x([0-9p]+)_(ASAP7_75t_[A-Z]+)$} $name -> base size suffix]} {
+        return {}
+    }
+    set current [string map {p .} $size]
+    set larger {}
+    foreach candidate [get_lib_cells -quiet */${base}x*_$suffix] {
+        set other [get_name $candidate]
+        if {[regexp "^${base}x(\[0-9p\]+)_${suffix}\$" $other -> drive]
+            && [string map {p .} $drive] > $current && ![get_property $candidate dont_use]} {
+            lappend larger [list [string map {p .} $drive] $other]
+        }
+    }
+    set names {}
+    foreach entry [lsort -real -index 0 $larger] {
+        if {[lindex $entry 1] ni $names} {
+            lappend names [lindex $entry 1]
+        }
+    }
+    return $names
+}
+
+proc eco2_net_of {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        return [get_nets -of_objects $pin]
+    }
+    return [get_nets -quiet $name]
+}
+
+proc eco2_worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set before [eco2_status before]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# INPUT HOLD
+# The input ports' delays follow the mean clock arrival at the level's registers. Flat timing, which
+# sees the banks' registers too, takes a reference pin about 7 ps earlier at FF than the top's
+# sign-off: on C4, res_ready and rst_n read +1.9 and +2.2 ps of hold at FF in the top's sign-off and
+# -5.1 and -4.7 ps flat. So each minimum input delay of the SDC is read ECO_INPUT_HOLD_MARGIN lower
+# while hold is repaired, and put back after.
+proc eco2_input_min_delays {offset} {
+    set sdc [open $::env(ECO_SDC)]
+    set count 0
+    while {[gets $sdc line] >= 0} {
+        if {[regexp {^set_input_delay\s+(-?[0-9.]+)\s+(.*-min.*)$} $line -> value rest]} {
+            eval "set_input_delay [expr {$value + $offset}] $rest"
+            incr count
+        }
+    }
+    close $sdc
+    return $count
+}
+if {$eco_input_hold_margin > 0} {
+    set count [eco2_input_min_delays [expr {-$eco_input_hold_margin}]]
+    puts [format "eco2: %d minimum input delays read %.1f ps lower" $count $eco_input_hold_margin]
+    eco2_status "input margin"
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+    if {[llength [get_ports -quiet tck]]} {
+        set_case_analysis 1 [get_ports test_mode]
+        repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    eco2_status "input margin repaired"
+    eco2_input_min_delays 0
+}
+
+# SLEW AND LOAD
+proc eco2_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+foreach miss [eco2_violators] {
+    lassign $miss kind name limit
+    set net [eco2_net_of $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+        puts "eco2: $name has no driving cell, left"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_lib_cells -of_objects $inst]
+    set count [eco2_misses]
+    set done 0
+    foreach larger [eco2_larger $cell] {
+        replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+        set worst [eco2_worst_slew $net]
+        set now [eco2_misses]
+        puts [format "eco2: %s miss at %s: %s %s -> %s, net at %.1f ps, %d misses (were %d)" \
+            $kind $name [get_full_name $inst] [get_name $cell] $larger $worst $now $count]
+        if {$now < $count && ($kind ne "slew" || $worst < $::eco_slew_fraction * $limit)} {
+            set done 1
+            break
+        }
+    }
+    if {!$done} {
+        replace_cell $inst $cell
+        puts "eco2: [get_full_name $inst] left as [get_name $cell]"
+    }
+}
+set repaired [eco2_status repaired]
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "eco2: [llength $changed] cells new or resized"
+if {![llength $changed]} {
+    puts "eco2: nothing changed, the database is copied unchanged"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 0
+}
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    puts "eco2: dry run, nothing written"
+    exit 0
+}
+
+# PLACEMENT AND ROUTING OF THE CHANGED CELLS
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco2: [llength $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_ODB_OUT)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RULES)
+write_spef $::env(ECO_WORK)/eco_resize.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_WORK)/eco_resize.spef
+}
+set after [eco2_status after]
+
+lassign $before setup_before hold_before misses_before
+lassign $after setup_after hold_after misses_after
+if {$setup_after < min($setup_before, 0.0) - 1.0 || $hold_after < min($hold_before, $eco_hold_margin) - 1.0
+    || $misses_after > $misses_before} {
+    puts "eco2: FAILED, the result is worse than its input and is not kept"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 3
+}
