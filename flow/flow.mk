@@ -31,19 +31,24 @@ $(addprefix bank-,$(FLOW_STAGES)): bank-%: $(BANK_BUILD)/floorplan/area.mk
 # view is written in a session of its own from the routed database and its parasitics.
 VIEWS ?= $(CURDIR)/build/views
 BANK_LIBS = $(shell $(BANK_FLOW) -s --no-print-directory print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(CURDIR)/constraints/esu_bank/esu_bank.sdc VIEW_DIR=$(VIEWS)
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(CURDIR)/constraints/esu_bank/esu_bank.sdc
+
+# A result is copied only when its content changed, so that a stage after it is redone only then:
+# the top's placement reads the bank's LEF and Liberty, and make goes by dates
+UPDATE = cmp -s $(1) $(2) || cp $(1) $(2)
 
 define write_views_from
-	mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=slow VIEW_LIBS="$(call BANK_LIBS,SLOW)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/slow.log
-	$(VIEW_ENV) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=fast VIEW_LIBS="$(call BANK_LIBS,FAST)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/fast.log
-	$(VIEW_ENV) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=typical VIEW_LIBS="$(call BANK_LIBS,TYPICAL)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/typical.log
+	mkdir -p $(VIEWS)/written
+	$(VIEW_ENV) VIEW_DIR=$(VIEWS)/written VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=slow VIEW_LIBS="$(call BANK_LIBS,SLOW)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/slow.log
+	$(VIEW_ENV) VIEW_DIR=$(VIEWS)/written VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=fast VIEW_LIBS="$(call BANK_LIBS,FAST)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/fast.log
+	$(VIEW_ENV) VIEW_DIR=$(VIEWS)/written VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=typical VIEW_LIBS="$(call BANK_LIBS,TYPICAL)" openroad -no_init -exit $(CURDIR)/flow/scripts/write_views.tcl > $(VIEWS)/typical.log
+	for view in $(VIEWS)/written/*; do $(call UPDATE,$$view,$(VIEWS)/$$(basename $$view)); done
 endef
 
 define write_bank_views
 	$(call write_views_from,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef)
-	cp $(BANK_RESULTS)/6_final.gds $(VIEWS)/esu_bank.gds
-	cp $(BANK_RESULTS)/scan_stitch.json $(VIEWS)/esu_bank_scan_stitch.json
+	$(call UPDATE,$(BANK_RESULTS)/6_final.gds,$(VIEWS)/esu_bank.gds)
+	$(call UPDATE,$(BANK_RESULTS)/scan_stitch.json,$(VIEWS)/esu_bank_scan_stitch.json)
 endef
 
 bank-views: $(BANK_BUILD)/floorplan/area.mk
@@ -55,7 +60,7 @@ bank-views: $(BANK_BUILD)/floorplan/area.mk
 $(VIEWS)/esu_bank.lef: | $(BANK_BUILD)/floorplan/area.mk
 	$(BANK_FLOW) place
 	$(call write_views_from,$(BANK_RESULTS)/3_place.odb,placement)
-	cp $(BANK_RESULTS)/scan_stitch.json $(VIEWS)/esu_bank_scan_stitch.json
+	$(call UPDATE,$(BANK_RESULTS)/scan_stitch.json,$(VIEWS)/esu_bank_scan_stitch.json)
 
 # TOP
 $(TOP_BUILD)/floorplan/area.mk: flow/floorplan.py $(VIEWS)/esu_bank.lef
@@ -95,12 +100,12 @@ TOP_ECO_HOLD_MARGIN = 6
 $(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	rm -f $(BANK_BUILD)/logs/eco.log
 	$(call ECO_CHECKED,$(call ECO_RUN,$(BANK_FLOW),M6,5_3_fillcell.odb,eco.tcl),$(BANK_BUILD)/logs/eco.log,$(BANK_RESULTS)/eco.failed)
-	cp $@ $(BANK_RESULTS)/5_route.odb
+	$(call UPDATE,$@,$(BANK_RESULTS)/5_route.odb)
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	rm -f $(TOP_BUILD)/logs/eco.log
 	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(call ECO_RUN,$(TOP_FLOW),M7,5_3_fillcell.odb,eco.tcl),$(TOP_BUILD)/logs/eco.log,$(TOP_RESULTS)/eco.failed)
-	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(call UPDATE,$@,$(TOP_RESULTS)/5_route.odb)
 
 # SECOND ECO ROUND (top)
 # flow/scripts/eco_resize.tcl on the ECO stage's result: input hold margin, drivers of slew and load
@@ -115,7 +120,7 @@ $(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_r
 	    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco_extract.tcl > $(TOP_BUILD)/logs/eco_resize.log 2>&1
 	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
 	    $(call ECO_RUN,$(TOP_FLOW),M7,5_4_eco.odb,eco_resize.tcl,ECO_SPEF=$(dir $@)eco_resize_in.spef),$(TOP_BUILD)/logs/eco_resize.log,$(TOP_RESULTS)/eco_resize.failed)
-	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(call UPDATE,$@,$(TOP_RESULTS)/5_route.odb)
 
 bank-eco: $(BANK_BUILD)/floorplan/area.mk
 	$(BANK_FLOW) route
