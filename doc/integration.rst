@@ -10,17 +10,15 @@ budgets count from the mean arrival of clk at the block's registers. The ports,
 the registers and the TAP are specified in *elorn-esu ports and registers*.
 These notes add what the integrator of the vector core needs besides.
 
-The design is not signed off. The sections below give the figures of run B10
-of the bank, run A6 of the top on B10's views and the hand-off build on both, as
-recorded in *Closure pass: runs B10 and A6* and *Hand-off build on runs B10 and
-A6*, where later figures have not been read into them. The latest figures come
-from the clean rebuild C2 (``make signoff`` from an empty folder), recorded in
-*Closure pass*, section Clean rebuild C2. The bank of C2 is byte-identical to
-B10 and signs off. At the top and flat, C2 gives clock insertion from the clk
-pin of 621.7 to 751.5 ps at SS, 495.8 to 601.3 ps at TT and 419.2 to 521.5 ps
-at FF, skew of 129.8, 105.5 and 102.3 ps, setup -49.6 ps at SS and hold -8.4 ps
-at FF. The hand-off build on C2 passed its 47 checks. The README's targets
-table gives C2's figures.
+The design is not signed off, and no release has been made. The figures below
+come from the clean rebuild C4 (``make signoff`` from an empty build folder)
+and its hand-off build, recorded in *Closure pass: runs B10 and A6*, section
+Clean rebuild C4, unless another run is named. The bank of C4 signs off with
+SIGNOFF PASS. The top's second sign-off of C4 gives SIGNOFF OPEN, with 29
+checks passing and electrical open on a single pin whose slew is 323.2 ps
+against 320 ps. Flat over both levels, C4 misses the clock insertion and skew
+at SS and a few paths by a few picoseconds (section Signed off and open). The
+hand-off build on C4 passed its 47 checks.
 
 
 Views
@@ -88,30 +86,30 @@ built against a bank of another run. ``make check-handoff-selftest`` deletes
 the pin ``bist_done`` from a copy of the bank's LEF and requires the check to
 fail on it.
 
-The hand-off build on B10 and A6 took its parasitics from sign-off's
-extractions and passed all 47 items of the check. Its top views have these
-sizes:
+The hand-off build on C4 took the bank's parasitics from sign-off's
+extractions and the top's from one extraction with the kit's rules, and it
+passed all 47 items of the check. Its top views have these sizes:
 
-.. list-table::
+.. list-table:: Top views of the hand-off build on C4
    :header-rows: 1
    :widths: 40 20
 
    * - view
      - size (KB)
    * - GDS, with the six banks merged
-     - 191,790
+     - 189,825
    * - LEF
-     - 116
+     - 115
    * - netlists, without and with supplies
-     - 18,013 and 30,932
+     - 17,909 and 30,859
    * - Liberty, each corner
      - 443
    * - SPEF, each corner
-     - 136,944
+     - 133,596
    * - SDC, each mode
-     - 346 to 349
+     - 355 to 360
    * - scan chains, JSON and CSV
-     - 4,884 and 3,024
+     - 4,884 and 3,023
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -120,12 +118,12 @@ Model accuracy
 with their parasitics, each bank instance with the bank's SPEF
 (``scripts/handoff_compare.py``). Both sides leave out derates and
 uncertainty, as the models do, and the clock-to-output arcs are taken at the
-4 fF load of the constraints. In the hand-off build on B10 and A6, every input
-except ``scan_in`` agrees with flat timing to within 0.1 ps at every corner,
-because each of them goes to a register of the top. The clock-to-output arcs
-are optimistic:
+4 fF load of the constraints. In the hand-off build on C4, every input except
+``scan_in`` agrees with flat timing to within 0.1 ps at every corner, because
+each of them goes to a register of the top. The clock-to-output arcs are
+optimistic:
 
-.. list-table::
+.. list-table:: Model against flat timing in the hand-off build on C4
    :header-rows: 1
    :widths: 14 18 28 40
 
@@ -135,30 +133,32 @@ are optimistic:
      - largest difference
    * - SS
      - 114
-     - -33.5 to -0.5 ps, mean -4.4
-     - ``reg_ack``
+     - -91.3 to -0.6 ps, mean -11.2
+     - ``scan_out[18]``
    * - TT
      - 114
-     - -21.6 to -0.4 ps, mean -3.0
-     - ``reg_ack``
+     - -58.6 to -0.5 ps, mean -7.5
+     - ``scan_out[18]``
    * - FF
      - 114
-     - -15.7 to -0.3 ps, mean -2.2
-     - ``reg_ack``
+     - -41.2 to -0.4 ps, mean -5.5
+     - ``scan_out[18]``
 
-``write_timing_model`` evaluates the driver of each output at the external
-load alone and drops the delay of the wire after it inside the block. Until
-that is fixed, add these differences to the model's output arcs, or time the
-core from the netlist and SPEF.
+The largest differences are on the 24 ``scan_out`` arcs. Over the other 90
+outputs the difference reaches -25.2 ps at SS (``res_data[56]``), -16.0 ps at
+TT and -11.0 ps at FF (``op_ready``). ``write_timing_model`` evaluates the
+driver of each output at the external load alone and drops the delay of the
+wire after it inside the block. Until that is fixed, add these differences to
+the model's output arcs, or time the core from the netlist and SPEF.
 
-Each ``scan_in`` port now runs straight into its bank's chain, and the model
-times that path with the bank's own arcs and the SDC's bound of one shift
-period, so its setup and hold arcs do not match flat timing. The difference
-reaches -233.2 ps of setup and +156.6 ps of hold at SS on ``scan_in[13]``, and
-it has not been traced further. The scan inputs should therefore be timed from
-the netlist in the shift mode. The models' clock tree paths
-(``min_clock_tree_path`` and ``max_clock_tree_path``) were not checked, and the
-flat insertion in section Clock should be used instead.
+Each ``scan_in`` port runs through its input buffer straight into its bank's
+chain, and the model times that path with the bank's own arcs and the SDC's
+bound of one shift period, so its setup and hold arcs do not match flat
+timing. In C4 the difference reaches -184.6 ps of setup and +141.9 ps of hold
+at SS on ``scan_in[10]``, and it has not been traced further. The scan inputs
+should therefore be timed from the netlist in the shift mode. The models' clock
+tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``) were not
+checked, and the flat insertion in section Clock should be used instead.
 
 
 Clock
@@ -175,8 +175,8 @@ trunk built by the flow's own script (``flow/scripts/clock_trunk.tcl``) and not
 by the tree builder:
 
 - A string of LVT BUFx24 buffers runs from the pin up the west column to the
-  spine's centre line and east along it, one buffer about every 130 um. In A6
-  it had five buffers 135 um apart.
+  spine's centre line and east along it, one buffer about every 130 um. In C4
+  it has five buffers 135 um apart.
 - Taps leave the trunk at the west column and at the middle of each bank
   column. An early tap is padded with stages of the same wire, so that every
   tap is as many stages from the pin as the last one.
@@ -189,25 +189,25 @@ by the tree builder:
   registers around them.
 
 After the tree the flow brings the six bank pins to the latest of them, and
-then every register group to the common arrival of the banks' registers. A6
-balanced each group only to its own column's banks, while its bank pins spread
-from 346 to 411 ps at SS. Column 0's registers were then clocked 60 to 80 ps
-after column 2's, which caused A6's setup miss (section Signed off and open).
-The common target costs insertion, because every bank now waits for the
-latest. Trial A7, built to the tree with the current flow, brought the bank
-pins to 428.8 to 441.4 ps at SS and put the top's registers at 626 to 674 ps,
-both on the flow's estimate. With this trunk the insertion will therefore stay
-over the specification's 600 ps.
+then every register group to the common arrival of the banks' registers. Run
+A6 balanced each group only to its own column's banks, while its bank pins
+spread from 346 to 411 ps at SS. Column 0's registers were then clocked 60 to
+80 ps after column 2's, which caused A6's setup miss of 38.8 ps at SS. The
+common target costs insertion, because every bank now waits for the latest. In
+C4 even the earliest register sees clk 626.9 ps after the pin at SS, so with
+this trunk the insertion stays over the specification's 600 ps.
 
 The insertion from the clk pin to every register of the top and of the six
 banks, timed flat over both levels with derates (``scripts/flat_timing.py``
-on A6 with B10), is given below. The specification allows at most 600 ps of
-insertion and 100 ps of skew (*elorn-esu specification*, section Clocks), so
-A6 misses insertion at SS and skew at every corner. Banks 0 and 5, which hang
-on column 0's tap, arrive latest. These are A6's figures, and those of the
-rebuilt layout will replace them.
+on C4), is given below. The specification allows at most 600 ps of insertion
+and 100 ps of skew (*elorn-esu specification*, section Clocks), so C4 misses
+both at SS and meets both at TT and FF. The latest sinks at every corner are
+the banks' 24 lockup latches, whose clock pins are timed on the falling edge
+of clk. The rising-edge sinks alone span 67.6 ps at SS, 65.9 ps at TT and
+68.1 ps at FF. At SS banks 1 and 4, which hang on column 1's tap, arrive
+latest.
 
-.. list-table:: Flat clk arrival in run A6 (ps)
+.. list-table:: Flat clk arrival in run C4 (ps)
    :header-rows: 1
 
    * - corner
@@ -217,29 +217,29 @@ rebuilt layout will replace them.
      - top registers, mean
      - bank registers, mean
    * - SS
-     - 570
-     - 730
-     - 160
-     - 607.6
-     - 583.6 to 651.3
+     - 626.9
+     - 754.0
+     - 127.1
+     - 648.9
+     - 640.6 to 667.1
    * - TT
-     - 455
-     - 589
-     - 134
-     - 497.2
-     - 464.7 to 528.5
+     - 503.2
+     - 585.6
+     - 82.4
+     - 529.3
+     - 512.5 to 526.4
    * - FF
-     - 386
-     - 509
-     - 124
-     - 431.7
-     - 395.9 to 457.0
+     - 427.5
+     - 506.4
+     - 78.9
+     - 458.4
+     - 437.8 to 454.4
 
-In the same run tck reaches its 69 sinks in 307 to 337 ps at SS, 235 to 263 ps
-at TT and 194 to 219 ps at FF, and the worst slew at a clk register pin is
-36 ps at TT against a limit of 60 ps. The constraints give both clocks 30 ps
-of setup and 8 ps of hold uncertainty and derate cells and nets by 5% either
-way.
+In the same run tck reaches its 69 sinks in 307.5 to 340.5 ps at SS, 235.3 to
+265.1 ps at TT and 193.9 to 221.0 ps at FF, and the worst slew at a clk
+register pin is 35.9 ps at TT against a limit of 60 ps. The constraints give
+both clocks 30 ps of setup and 8 ps of hold uncertainty and derate cells and
+nets by 5% either way.
 
 
 Pins and budgets
@@ -256,7 +256,7 @@ and the pin placer put them opposite the spine.
    * - pins
      - edge
      - layer
-     - place in A6
+     - place in C4
    * - ``clk``
      - south
      - M5
@@ -285,9 +285,25 @@ and load each output with 4 fF.
 The budgets count from the mean clock arrival at the top's registers. The
 written SDC names the register clock pin nearest that mean at all three
 corners at once, where sign-off, which runs one session for each corner, may
-take another pin at each corner. In the A6 hand-off that pin is
-``u_front_end/u_beat_queue/data_entry[3][361]$_DFFE_PP_/CLK`` for clk in all
-four modes and ``u_tap.select_register[2]$_SDFFE_PP0P_/CLK`` for tck.
+take another pin at each corner. The pin can differ between modes, because
+clk also clocks the TAP in the test modes. In the C4 hand-off these pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - modes
+     - clock
+     - reference pin
+   * - func, mbist
+     - clk
+     - ``u_front_end/u_context_control/context_record[60][3]$_DFFE_PP_/CLK``
+   * - func, mbist
+     - tck
+     - ``u_tap.data_shift[42]$_DFFE_PP_/CLK``
+   * - shift, capture
+     - clk
+     - ``u_front_end/u_context_control/context_parked[63]$_SDFF_PP0_/CLK``
 
 
 Supply
@@ -309,45 +325,46 @@ under it, and sign-off feeds each such strap at three points across the pad.
 In A6 the M9 straps of VSS were centred at x = 3.58 + 10k um and those of VDD
 at x = 8.58 + 10k um. A VDD strap then ran almost through each bump's centre,
 so a VDD pad covered one strap and a VSS pad two, and VDD dropped further
-than VSS. Since commit acc2ded the flow shifts the M9 straps 3 um east, to
-x = 6.58 + 10k um for VSS and 11.58 + 10k um for VDD. They then lie 2.5 and
-7.5 um either side of the bump centres, and every pad covers two straps of
-its own net. No layout has this grid yet, so its drop is not measured.
+than VSS. Since commit acc2ded the flow shifts the M9 straps 3 um east, and
+C4's LEF has them at x = 6.58 + 10k um for VSS and 11.58 + 10k um for VDD.
+They lie 2.5 and 7.5 um either side of the bump centres, so every pad covers
+two straps of its own net and sign-off feeds each net at 150 points. With this
+grid the two nets drop almost equally.
 
-Sign-off puts the power at the workload at 165.0 mW at TT, 123.7 mW of it in
-the six banks (A6 with B10's views). The IR drop is an estimate, because it
-rests on the abstract SRAM model, taken at 4 mW a macro, and on the activity
-of the bench's workload run. The specification limits the drop from the bumps
-to the bank cells to 3% at 1.25 times the workload, which is shared as 1.8%
-for the top and 0.6% for the bank at the workload itself (*elorn-esu
-specification*, section IR drop). Static drop is linear in the current, so
-``scripts/ir_scaling.py`` scales the simulated drop by 1.25.
+Sign-off puts the power at the workload at 164.6 mW at TT, 123.7 mW of it in
+the six banks (C4). The IR drop is an estimate, because it rests on the
+abstract SRAM model, taken at 4 mW a macro, and on the activity of the bench's
+workload run. The specification limits the drop from the bumps to the bank
+cells to 3% at 1.25 times the workload, which is shared as 1.8% for the top and
+0.6% for the bank at the workload itself (*elorn-esu specification*, section
+IR drop). Static drop is linear in the current, so ``scripts/ir_scaling.py``
+scales the simulated drop by 1.25.
 
-.. list-table:: Static IR drop, estimates
+.. list-table:: Static IR drop in run C4, estimates
    :header-rows: 1
    :widths: 50 25 25
 
    * - drop
      - measured
      - limit
-   * - top VDD at the workload (A6)
-     - 2.09% (14.7 mV)
+   * - top VDD at the workload
+     - 1.59% (11.1 mV)
      - 1.8%
-   * - top VSS at the workload (A6)
-     - 1.58%
+   * - top VSS at the workload
+     - 1.55% (10.9 mV)
      - 1.8%
-   * - bank at the workload (B10)
+   * - bank at the workload
      - 0.24%
      - 0.6%
-   * - top VDD at 1.25 times the workload (A6)
-     - 2.62%
+   * - top VDD and VSS at 1.25 times the workload
+     - 1.99% and 1.94%
      - 2.25%
-   * - bumps to bank cells at 1.25 times the workload, VDD and VSS (A6 with
-       B10)
-     - 2.92% and 2.27%
+   * - bumps to bank cells at 1.25 times the workload, VDD and VSS
+     - 2.29% and 2.24%
      - 3%
 
-The VDD drop of A6 peaks over bank 0.
+The drop of C4 peaks over bank 0 for VDD and over bank 5 for VSS, both
+banks of column 0.
 
 
 Resets
@@ -415,10 +432,10 @@ Test access
 
 ``test_mode`` is static. The flow repairs its net like any other, although its
 timing holds it constant, and the tester must let it settle before the first
-clock of a test. Each ``scan_in`` port reaches only the scan input of its bank
-chain's first flop, which ignores it while ``scan_en`` is low. The constraints
-bound that path by one shift period in func and mbist, so the tester must hold
-the scan pins outside shift.
+clock of a test. Each ``scan_in`` port reaches, through its input buffer, only
+the scan input of its bank chain's first flop, which ignores it while
+``scan_en`` is low. The constraints bound that path by one shift period in
+func and mbist, so the tester must hold the scan pins outside shift.
 
 Scan chains
 ~~~~~~~~~~~
@@ -435,24 +452,24 @@ The closing latch is a DLLx1, open while clk is low, so the top's flop after
 it gets half a cycle of hold. A latch adds no shift cycle, so a chain's length
 is its number of flops. Every flop shifts through its inverting output and no
 inverter sits between two elements, so a chain inverts when its length is odd.
-In A6, 19 of the 24 ``scan_in`` ports had no input buffer, because the flow's
-port buffering skips a port that reaches only a macro. The stitch now adds the
-buffer itself, which no layout has yet.
+The flow's port buffering skips a port that reaches only a macro, so the stitch
+adds the ``scan_in`` buffer itself where none is there. In C4 each of the 24
+``scan_in`` ports drives its bank's ``scan_in`` pin through one buffer, 21 of
+them the stitch's (``input_scan_<n>``).
 
-Chain 0's top part begins with the TAP's flops (68 in A6), the falling-edge
+Chain 0's top part begins with the TAP's flops (68 in C4), the falling-edge
 TDO flop first, right behind bank 0's closing latch. A lockup latch on the
 TAP's clock branch (``scan_lockup_tck``) follows them, and then the top's other
 flops. The TDO flop is a full stage although the latch ahead of it opens on the
 same edge, because the latch holds its value through the high phase. That
 rests on the hold check at the falling edge, which sign-off times in shift mode
-(+64.6 ps at FF in A6).
+(+15.2 ps at FF in C4).
 
 The hand-off files give each chain's elements in order from ``scan_in``, by
 instance and cell, with the inversion at each element's scan input. The table
-below comes from ``scripts/handoff_scan.py`` in the hand-off build on B10 and
-A6. The rebuild's top flops may differ in number.
+below comes from ``scripts/handoff_scan.py`` in the hand-off build on C4.
 
-.. list-table:: Scan chains in run A6
+.. list-table:: Scan chains in run C4
    :header-rows: 1
    :widths: 34 12 12 12 12 18
 
@@ -491,9 +508,9 @@ The gate-level flush (``scripts/gate_sim.py``) shifts a random stream through
 every chain and compares the shift count and polarity of each ``scan_out`` with
 the hand-off file. Its latch models carry a 1 ps output delay, because at zero
 delay bank 0's closing latch raced the TDO flop and chain 0 read one cycle
-short. With that delay all 24 chains of A6's and B10's netlists pass at the
-lengths above. No ATPG has been run, so the stuck-at coverage of the chains is
-not measured.
+short. With that delay all 24 chains of C4's top netlist pass at the lengths
+above, and so do the four chains of its bank netlist. No ATPG has been run, so
+the stuck-at coverage of the chains is not measured.
 
 TAP in the chip's chain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,21 +550,23 @@ in *elorn-esu ports and registers*, section TAP.
    lowest bit that mismatched in it. A good macro reads fail 0 and the good
    signature.
 
-In the gate-level run of A6's and B10's netlists the bench held bit 46 of
-address 0xA7 of SRAM 1 in bank 0 stuck at 1, and BIST_STATUS of macro 1 read
-fail 1, address 0xA7 and bit 46.
+In the gate-level runs of C4's netlists every macro read fail 0 and the good
+signature with good memories. With bit 46 of address 0xA7 of SRAM 1 in bank 0
+held stuck at 1, BIST_STATUS of macro 1 read fail 1, address 0xA7 and bit 46,
+and the other eleven macros still read good.
 
 
 Signed off and open
 -------------------
 
-The bank passes sign-off. ``esu_bank`` gives SIGNOFF PASS in run B10, with 28
-checks passing, and again under ``signoff run --release`` with 29. The top
-does not. Run A6 on B10's views gives SIGNOFF FAIL, and under ``--release`` 27
-checks pass while ir, slack and electrical fail. The flat checks over both
-levels miss the clock insertion, the skew and a few paths. Neither level comes
-from a clean rebuild. The clean rebuild now running will replace the figures
-below.
+The bank signs off. ``esu_bank`` gives SIGNOFF PASS in C4 with 29 checks
+passing, and its routed layout is the same as B10's. The top does not. The
+first sign-off of C4's top gave SIGNOFF FAIL only because a pending row for
+slack had nothing left to cover. With that row removed, the second sign-off
+gives SIGNOFF OPEN, with 29 checks passing and electrical open. The flat checks
+over both levels miss the clock insertion, the skew and a few paths. C4 was
+not signed off under ``--release`` at either level, and no release has been
+made.
 
 .. list-table::
    :header-rows: 1
@@ -556,46 +575,56 @@ below.
    * - item
      - state
    * - function, bench, coverage, mutants
-     - Passed in B10 and A6.
+     - Passed in C4 at both levels.
    * - equivalence, RTL, structure and crossings at the top
-     - Passed in A6.
+     - Passed in C4.
    * - routing, DRC deck, LVS
-     - Passed in B10 and A6, with no overflow and no marker. The DRC deck ran
-       on 36 of 130 windows of the bank and 245 of 1,225 of the top.
+     - Passed in C4 at both levels, with no overflow and no violation. The DRC
+       deck ran on 36 of 130 windows of the bank and 245 of 1,225 of the top.
    * - scan flush and BIST on the final netlists
-     - Passed on A6 and B10, with all 24 chains at full length.
+     - Passed on C4's netlists, with all 24 chains at full length.
    * - hand-off views
-     - Built on B10 and A6, and the check passed all 47 items.
+     - Built on C4, and the check passed all 47 items.
    * - setup
-     - Open. The top misses by 38.8 ps at SS on 45 endpoints from the
-       transport to column 2's aligner port registers (A6). The cause is the
-       clock balance between the columns (section Clock), which the flow now
-       corrects, checked only at the tree in trial A7.
+     - Passed in sign-off, +1.2 ps at SS in func and mbist (C4), but only
+       after the ECO step's repair. Flat timing misses by 2.4 ps at SS on one
+       endpoint, the half-cycle scan path from ``u_bank4/scan_lockup_1`` to
+       the transport's ``second_lanes[53]``, which the top's sign-off, timing
+       the bank by its model, passes.
    * - hold
-     - Open. The top misses by 7.6 ps at FF on 4 scan paths between column 2's
-       port registers (func, mbist) and by 11.5 ps at FF in shift and capture
-       on the TAP's start toggle into its synchronizer (A6). The flow now
-       repairs hold with ``test_mode`` at 1 as well, which no layout has yet.
+     - Passed in sign-off, +1.9 ps at FF in func and mbist and +0.4 ps in
+       shift and capture (C4), on ``res_ready`` and ``rst_n`` into their
+       first registers. Flat timing misses on the same paths by 5.1 ps at FF
+       in func and mbist, 2.3 ps in shift and 6.6 ps in capture, because it
+       takes the input delays' reference pin among the banks' registers too.
    * - flat clock insertion and skew
-     - Open, as in section Clock.
+     - Open. 626.9 to 754.0 ps and 127.1 ps at SS (C4), as in section Clock.
    * - slew
-     - Open. Slew reaches 466 ps against 320 ps on 48 pins of column 2's
-       aligners at SS (A6). Repair at the top now keeps the bank's slew
-       margin.
+     - Open, the one check open at the top. Slew reaches 323.2 ps against
+       320 ps on one pin of column 2's aligners
+       (``u_front_end/g_column[2].u_align_column/_08529_/Y``) at SS in each
+       of the four modes (C4). Column 2's aligners are placed over column 1's
+       spine, 961 of their 1,072 um2 in C4's placement.
    * - scan input buffers
-     - Open. In A6, 19 ``scan_in`` ports had none (section Scan chains).
+     - Passed in C4, with a buffer on every ``scan_in`` port (section Scan
+       chains).
    * - IR drop
-     - Open. VDD drops 2.09% against 1.8% at the workload (A6), an estimate. The
-       grid with two straps under each pad is not measured.
+     - Passed in C4, an estimate. VDD drops 1.59% and VSS 1.55% against 1.8%
+       at the workload (section Supply).
    * - scan hops
-     - Open. The top's chains have 53 hops over 30 um, the longest 82.2 um
-       (A6).
+     - Open. The top's chains have one hop over 30 um, 35.3 um on chain 10
+       (C4).
    * - ECO stage
-     - Open. The stage has not completed a repair on a routed level.
+     - Ran on C4's routed top, and its repair was kept (37 cells new or
+       resized). On the bank it found nothing to repair. The top's setup
+       passes only with this repair (-13.8 ps at SS before it, in the step's
+       own timing).
    * - stuck-at coverage
      - Not measured, because no ATPG has been run.
    * - timing models
-     - The outputs are optimistic by up to 33.5 ps at SS, and the ``scan_in``
-       arcs are not traced (section Model accuracy).
+     - The outputs are optimistic by up to 91.3 ps at SS on ``scan_out[18]``
+       and 25.2 ps on the other outputs, and the ``scan_in`` arcs are not
+       traced (section Model accuracy).
    * - clean rebuild and release of the top
-     - The rebuild is running, and the top has no release.
+     - C4 is the clean rebuild. Its top is not signed off, and the top has no
+       release.
