@@ -224,6 +224,10 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 }
 
 # PLACEMENT AND ROUTING OF THE CHANGED CELLS
+# On run C5's first attempt the router stopped with DRT-1231 ('does not have access point') on the
+# SI pin of a flop beside a new cell, after 30 spacing markers on M1 and M2 had outlasted two
+# passes, with only the changed cells' nets unrouted. So the changed cells keep a site free on each
+# side, and the small signal nets of every cell within 3 um of them are routed again too.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -232,15 +236,46 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set padded [lmap inst $changed {get_cells [$inst getName]}]
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+set windows {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            lappend neighbours $inst
+            break
+        }
+    }
 }
 set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+}
+foreach inst $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 16} {
             lappend nets $net
         }
     }
@@ -252,9 +287,23 @@ foreach net $nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco2: [llength $nets] nets routed again"
+puts "eco2: [llength $nets] nets routed again, of [llength $changed] changed cells and [llength $neighbours] cells beside them"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1
+if {[catch {detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "eco2: FAILED in detailed routing: $message"
+    puts "eco2: the input database is copied unchanged"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 3
+}
+set report [open $::env(ECO_WORK)/eco_resize_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+    puts "eco2: FAILED, detailed routing left $markers markers (eco_resize_drc.rpt)"
+    puts "eco2: the input database is copied unchanged"
+    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+    exit 3
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
