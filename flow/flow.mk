@@ -108,11 +108,12 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(call UPDATE,$@,$(TOP_RESULTS)/5_route.odb)
 
 # SECOND ECO ROUND (top)
-# flow/scripts/eco_resize.tcl on the ECO stage's result: input hold margin, drivers of slew and load
-# misses upsized in place, and only the changed nets routed. It reads the extraction that a session
-# of its own writes (flow/scripts/eco_extract.tcl). The input ports keep TOP_ECO_INPUT_HOLD_MARGIN
-# of hold above the stage's margin, since flat timing reads their reference pin earlier (ps)
-TOP_ECO_INPUT_HOLD_MARGIN = 10
+# flow/scripts/eco_resize.tcl on the ECO stage's result: drivers of slew and load misses at a faster
+# threshold or size, and only the changed nets routed. It reads the extraction that a session of its
+# own writes (flow/scripts/eco_extract.tcl). TOP_ECO_INPUT_HOLD_MARGIN would give the input ports
+# more hold for flat timing, whose reference pin is earlier (ps). It is 0: on run C5 the 4 hold
+# buffers it asked for could not be routed in place (DRT-1231 twice, runs/closure.rst)
+TOP_ECO_INPUT_HOLD_MARGIN = 0
 
 $(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_resize.tcl flow/scripts/eco_extract.tcl
 	rm -f $(TOP_BUILD)/logs/eco_resize.log

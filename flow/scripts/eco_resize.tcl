@@ -6,10 +6,11 @@
 # of its own), and
 # - gives the input ports' paths ECO_INPUT_HOLD_MARGIN of hold above the stage's margin (see INPUT
 #   HOLD below),
-# - upsizes the driver of each slew or load miss to the smallest cell of its family and threshold
-#   that brings its net under 95% of the limit without adding a miss elsewhere,
-# then legalizes only the cells that it changed, destroys the wires of their nets, and routes those
-# nets; every other net keeps its wires. A result that its own extraction reads worse than its input
+# - changes the driver of each slew or load miss to a faster threshold or the smallest larger cell
+#   of its family that brings its net under 95% of the limit without adding a miss elsewhere.
+# A driver is first tried at a faster threshold, which keeps its footprint and wires. Only cells
+# that are new or of another size are legalized, and only their nets and those of their neighbours
+# are routed again; every other net keeps its wires. A result that its own extraction reads worse than its input
 # is not kept: the input is copied and the script exits with status 3 (see flow/flow.mk).
 define_corners slow fast
 foreach library $::env(ECO_SLOW_LIBS) {
@@ -116,6 +117,30 @@ proc eco2_larger {cell} {
     return $names
 }
 
+# The same cell at a faster threshold, which has the same footprint and pins, so that it needs
+# neither legalization nor routing
+proc eco2_faster {cell} {
+    set name [get_name $cell]
+    if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $name -> base threshold]} {
+        return {}
+    }
+    set order {R L SL}
+    set faster {}
+    foreach other [lrange $order [expr {[lsearch -exact $order $threshold] + 1}] end] {
+        set candidate [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$other] 0]
+        if {$candidate ne {} && ![get_property $candidate dont_use]} {
+            lappend faster [get_name $candidate]
+        }
+    }
+    return $faster
+}
+
+proc eco2_in_place {old new} {
+    regexp {^(.*)_ASAP7_75t_[A-Z]+$} $old -> old_base
+    regexp {^(.*)_ASAP7_75t_[A-Z]+$} $new -> new_base
+    return [expr {[info exists old_base] && [info exists new_base] && $old_base eq $new_base}]
+}
+
 proc eco2_net_of {name} {
     set pin [get_pins -quiet $name]
     if {[llength $pin]} {
@@ -187,7 +212,7 @@ foreach miss [eco2_violators] {
     set cell [get_lib_cells -of_objects $inst]
     set count [eco2_misses]
     set done 0
-    foreach larger [eco2_larger $cell] {
+    foreach larger [concat [eco2_faster $cell] [eco2_larger $cell]] {
         replace_cell $inst [lindex [get_lib_cells */$larger] 0]
         set worst [eco2_worst_slew $net]
         set now [eco2_misses]
@@ -212,7 +237,14 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "eco2: [llength $changed] cells new or resized"
+set moved {}
+foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || ![eco2_in_place [dict get $masters $name] [[$inst getMaster] getName]]} {
+        lappend moved $inst
+    }
+}
+puts "eco2: [llength $changed] cells new or changed, [llength $moved] of them new or resized"
 if {![llength $changed]} {
     puts "eco2: nothing changed, the database is copied unchanged"
     file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
@@ -222,6 +254,12 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
     puts "eco2: dry run, nothing written"
     exit 0
 }
+
+# A threshold swap keeps the cell's footprint, pins and wires
+if {![llength $moved]} {
+    puts "eco2: threshold swaps only, no placement or routing"
+    write_db $::env(ECO_ODB_OUT)
+} else {
 
 # PLACEMENT AND ROUTING OF THE CHANGED CELLS
 # On run C5's first attempt the router stopped with DRT-1231 ('does not have access point') on the
@@ -308,6 +346,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ECO_ODB_OUT)
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RULES)
