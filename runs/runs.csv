@@ -36,3 +36,8 @@ esu_bank,route,0.0090,0.000,0.0167,0,0,4436,b5bdaee (clean rebuild C4; routed da
 elorn_esu,route,-0.0138,,0.0075,0,0,,b5bdaee (clean rebuild C4; routed database identical to trial C3's; the ECO step's extraction and the flow's constraints)
 elorn_esu,eco,0.0012,,0.0066,0,0,,e676b84 (clean rebuild C4; the ECO step's own extraction with scan_en low; 37 cells changed, every net routed again; 1 slew miss of 323.2 ps)
 elorn_esu,finish,0.0012,0.000,0.0004,0,0,9248,9c7e5bf (clean rebuild C4; from the ECO step's database; sign-off setup and hold pass in every mode; SIGNOFF FAIL on the stale pending row for slack; open electrical, 1 pin at 323.2 ps)
+esu_bank,eco,0.0090,,0.0167,0,0,,28884b6 (run C5 on a copy of C4's build folder; the ECO step at the current script, nothing to repair; bank unchanged, 6_final.odb and views equal to C4's)
+elorn_esu,eco_resize,0.0012,,0.0066,0,,,28884b6 (run C5, first start; sent the top back to placement through rewritten bank views of equal content; stopped, folder restored from C4's)
+elorn_esu,eco_resize,0.0012,,0.0066,0,30,,28884b6 (run C5, second start; 5 cells changed, 10 nets unrouted; detailed routing stopped at DRT-1231 after 30 markers; stage failed)
+elorn_esu,eco_resize,0.0012,,0.0066,0,54,,2af8373 (run C5, third start; 588 nets unrouted; DRT-1231 again after 54 markers; input kept, status 3)
+elorn_esu,eco_resize,0.0012,,0.0066,0,0,,e6c4b50 (run C5; one driver RVT to LVT, no routing; 0 slew misses on its own extraction)
