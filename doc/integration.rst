@@ -10,15 +10,18 @@ budgets count from the mean arrival of clk at the block's registers. The ports,
 the registers and the TAP are specified in *elorn-esu ports and registers*.
 These notes add what the integrator of the vector core needs besides.
 
-The design is not signed off, and no release has been made. The figures below
-come from the clean rebuild C4 (``make signoff`` from an empty build folder)
-and its hand-off build, recorded in *Closure pass: runs B10 and A6*, section
-Clean rebuild C4, unless another run is named. The bank of C4 signs off with
-SIGNOFF PASS. The top's second sign-off of C4 gives SIGNOFF OPEN, with 29
-checks passing and electrical open on a single pin whose slew is 323.2 ps
-against 320 ps. Flat over both levels, C4 misses the clock insertion and skew
+The block is signed off, and this is release 1.0. Both levels give SIGNOFF
+PASS on run C5, also under ``signoff run --release``: 29 checks pass at the
+bank and 30 at the top. Run C5 carries the clean rebuild C4 on with a second
+ECO round, which put at LVT the one driver that C4 left over the slew limit,
+and changes nothing else in the layout (*Closure pass: runs B10 and A6*,
+sections Clean rebuild C4 and Second ECO round and run C5). The figures below
+are those of C4 and its hand-off build, unless another run is named. C5's
+hand-off build, flat timing, model comparison, scan chain files and
+gate-level runs give the same figures, file for file, so they stand for C5
+too. Flat over both levels the block still misses the clock insertion and skew
 at SS and a few paths by a few picoseconds (section Signed off and open). The
-hand-off build on C4 passed its 47 checks.
+hand-off build passes its 47 checks on C5.
 
 
 Views
@@ -559,14 +562,12 @@ and the other eleven macros still read good.
 Signed off and open
 -------------------
 
-The bank signs off. ``esu_bank`` gives SIGNOFF PASS in C4 with 29 checks
-passing, and its routed layout is the same as B10's. The top does not. The
-first sign-off of C4's top gave SIGNOFF FAIL only because a pending row for
-slack had nothing left to cover. With that row removed, the second sign-off
-gives SIGNOFF OPEN, with 29 checks passing and electrical open. The flat checks
-over both levels miss the clock insertion, the skew and a few paths. C4 was
-not signed off under ``--release`` at either level, and no release has been
-made.
+Both levels sign off. ``esu_bank`` gives SIGNOFF PASS in C5 with 29 checks
+passing, and its routed layout is the same as B10's and C4's. ``elorn_esu``
+gives SIGNOFF PASS in C5 with 30 checks passing, levels included. Both verdicts
+hold under ``signoff run --release``. The project's flat checks over both
+levels still miss the clock insertion, the skew and a few paths, and these
+are released as open items.
 
 .. list-table::
    :header-rows: 1
@@ -600,11 +601,12 @@ made.
    * - flat clock insertion and skew
      - Open. 626.9 to 754.0 ps and 127.1 ps at SS (C4), as in section Clock.
    * - slew
-     - Open, the one check open at the top. Slew reaches 323.2 ps against
-       320 ps on one pin of column 2's aligners
-       (``u_front_end/g_column[2].u_align_column/_08529_/Y``) at SS in each
-       of the four modes (C4). Column 2's aligners are placed over column 1's
-       spine, 961 of their 1,072 um2 in C4's placement.
+     - Passed in C5, at most 294.5 ps at SS against 320 ps. C4 left one pin
+       of column 2's aligners at 323.2 ps
+       (``u_front_end/g_column[2].u_align_column/_08529_/Y``), and C5's
+       second ECO round put its driver at LVT. Column 2's aligners are placed
+       over column 1's spine, 961 of their 1,072 um2 in C4's placement, which
+       is why their output nets are long.
    * - scan input buffers
      - Passed in C4, with a buffer on every ``scan_in`` port (section Scan
        chains).
@@ -618,13 +620,15 @@ made.
      - Ran on C4's routed top, and its repair was kept (37 cells new or
        resized). On the bank it found nothing to repair. The top's setup
        passes only with this repair (-13.8 ps at SS before it, in the step's
-       own timing).
+       own timing). Its second round, in C5, changed one cell's threshold
+       and routed nothing.
    * - stuck-at coverage
      - Not measured, because no ATPG has been run.
    * - timing models
      - The outputs are optimistic by up to 91.3 ps at SS on ``scan_out[18]``
        and 25.2 ps on the other outputs, and the ``scan_in`` arcs are not
        traced (section Model accuracy).
-   * - clean rebuild and release of the top
-     - C4 is the clean rebuild. Its top is not signed off, and the top has no
-       release.
+   * - clean rebuild and release
+     - C4 is the clean rebuild from an empty folder, and C5 carries it on in
+       the same build folder with the changed stages redone. Release 1.0 is
+       C5's layout at commit e6c4b50.
