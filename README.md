@@ -68,7 +68,7 @@ C2's and C4's.
 | top channels | at most 12 um | 6.01 um | same |
 | hold buffers | fewer, by cause | bank 6,048 -> 3,745; top 10,420 (input 3,011, scan 6,228, internal 1,181) | `scripts/hold_buffers.py`, C4 and C5 |
 | routing | no overflow, no marker | 0 and 0 at both levels; sign-off's routing passes at both levels | sign-off C5 |
-| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS; stacked at 1.25 times 2.29% / 2.24% (limit 3%) | sign-off C5, `scripts/ir_scaling.py` |
+| IR drop at the workload (estimate) | bank 0.6%, top 1.8% | bank 0.24%; top 1.59% VDD, 1.55% VSS; stacked at 1.25 times 2.29% / 2.24% (limit 3%, C4) | sign-off C5, `scripts/ir_scaling.py` C4 |
 | scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, C5 |
 | scan hops | 30 um except across a lockup latch | bank 28.8 um; top 1 hop over, 35.3 um (C2: 65, longest 290.3 um) | same |
 | scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C5 |
@@ -85,8 +85,9 @@ Closed:
   at SS, hold +1.9 ps at FF, +0.4 ps in shift and capture);
 - slew at the top, by the second ECO round (one driver at LVT, no routing);
 - the top's `test_mode` slew, its supply ports, its scan_in crossing entry and input buffers;
-- IR drop: top 1.59% VDD and 1.55% VSS against 1.8%, bank 0.24% against 0.6%, stacked at 1.25
-  times 2.29% against 3% (estimates on the abstract SRAM model);
+- IR drop: top 1.59% VDD and 1.55% VSS against 1.8%, bank 0.24% against 0.6% (C5's sign-off),
+  and stacked at 1.25 times 2.29% against 3% (C4's `ir-scaling` on the same drop; on C5 that step
+  lacked the plain top report, see Open); all are estimates on the abstract SRAM model;
 - the gate-level flush of all 24 chains and the bank's 4, and BIST with a stuck cell read through
   the TAP, on C5's final netlists;
 - the hand-off build (`make handoff`): its 47 checks pass on C5;
@@ -113,6 +114,9 @@ own checks):
 - one scan hop of 35.3 um (chain 10);
 - column 0's tap driver stands one padding pitch from its tap (135 um of wire, about 50 ps at SS),
   from a parity slip in `clock_trunk.tcl`;
+- `make signoff` on C5 did not finish clean: its plain top sign-off was killed by the kernel's
+  out-of-memory killer while the top's release run ran beside it, and `ir-scaling` then failed for
+  want of its report. The re-run by hand had not finished when this was written;
 - C5 is not a run from an empty folder: it is C4's build folder with the changed stages redone.
   The stages before the ECO step are those of C4, which was.
 
@@ -134,7 +138,7 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed in 27 minutes on a clean clone of a980f8c with an empty
+`scripts/check_floorplan.py`. It passed in 31 minutes on a clean clone of 632e6ab with an empty
 HOME, on 15 cores shared with a flow run.
 
     make signoff
