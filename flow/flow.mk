@@ -110,16 +110,20 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 # SECOND ECO ROUND (top)
 # flow/scripts/eco_resize.tcl on the ECO stage's result: drivers of slew and load misses at a faster
 # threshold or size, and only the changed nets routed. It reads the extraction that a session of its
-# own writes (flow/scripts/eco_extract.tcl). TOP_ECO_INPUT_HOLD_MARGIN would give the input ports
-# more hold for flat timing, whose reference pin is earlier (ps). It is 0: on run C5 the 4 hold
-# buffers it asked for could not be routed in place (DRT-1231 twice, runs/closure.rst)
-TOP_ECO_INPUT_HOLD_MARGIN = 0
+# own writes (flow/scripts/eco_extract.tcl). Flat timing reads the top's paths a few picoseconds
+# worse than the top's sign-off does (runs/closure.rst, run C5: setup -2.4 ps on a path that the top
+# read at +1.2, hold -6.6 ps on an input that it read at +1.9), so the round gives the input ports
+# TOP_ECO_INPUT_HOLD_MARGIN more hold and every endpoint TOP_ECO_SETUP_MARGIN of setup, the latter
+# by threshold swaps only (ps). When detailed routing stops at DRT-1231, the nets of the pin's cell
+# are unrouted too and routing runs again, up to three times.
+TOP_ECO_INPUT_HOLD_MARGIN = 10
+TOP_ECO_SETUP_MARGIN = 10
 
 $(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_resize.tcl flow/scripts/eco_extract.tcl
 	rm -f $(TOP_BUILD)/logs/eco_resize.log
 	ECO_ODB_IN=$< ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(dir $@)eco_resize_in.spef \
 	    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco_extract.tcl > $(TOP_BUILD)/logs/eco_resize.log 2>&1
-	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
+	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    $(call ECO_RUN,$(TOP_FLOW),M7,5_4_eco.odb,eco_resize.tcl,ECO_SPEF=$(dir $@)eco_resize_in.spef),$(TOP_BUILD)/logs/eco_resize.log,$(TOP_RESULTS)/eco_resize.failed)
 	$(call UPDATE,$@,$(TOP_RESULTS)/5_route.odb)
 

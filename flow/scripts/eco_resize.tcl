@@ -6,6 +6,8 @@
 # of its own), and
 # - gives the input ports' paths ECO_INPUT_HOLD_MARGIN of hold above the stage's margin (see INPUT
 #   HOLD below),
+# - moves the top's cells on each path with less than ECO_SETUP_MARGIN of setup to a faster threshold
+#   (see SETUP MARGIN below),
 # - changes the driver of each slew or load miss to a faster threshold or the smallest larger cell
 #   of its family that brings its net under 95% of the limit without adding a miss elsewhere.
 # A driver is first tried at a faster threshold, which keeps its footprint and wires. Only cells
@@ -196,6 +198,115 @@ if {$eco_input_hold_margin > 0} {
     eco2_input_min_delays 0
 }
 
+# SETUP MARGIN
+# Flat timing reads a bank's outputs a few picoseconds later than the top's sign-off does with the
+# bank's timing model: on C4 and C5 the half-cycle scan path from u_bank4's closing lockup latch to
+# the transport's second_lanes[53] SI read -2.4 ps flat at SS and passed at the top. Each endpoint
+# with less than ECO_SETUP_MARGIN of setup (scan enable low) has the top's cells of its worst path
+# moved one threshold faster (RVT to LVT, then LVT to SLVT), which keeps footprints and wires. A swap
+# that leaves a hold path under the stage's hold margin is taken back. The swaps follow the input
+# hold repair, since repair_timing after replace_cell stops with EST-0104 (inconsistent parasitics).
+proc eco2_path_drivers {path_end} {
+    set drivers {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set odb_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+        if {$odb_inst eq "NULL"} {
+            continue
+        }
+        set master [$odb_inst getMaster]
+        # Registers, latches and clock gates keep their threshold, and the banks are blocks
+        if {[$master isBlock] || [$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+            continue
+        }
+        lappend drivers $inst
+    }
+    return $drivers
+}
+proc eco2_setup_ends {margin} {
+    set port [get_ports -quiet scan_en]
+    if {[llength $port]} {
+        set_case_analysis 0 $port
+    }
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack]
+    set result {}
+    foreach path_end $ends {
+        lappend result [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
+            [eco2_path_drivers $path_end]]
+    }
+    if {[llength $port]} {
+        unset_case_analysis $port
+    }
+    return $result
+}
+proc eco2_hold_ends {margin} {
+    set result {}
+    foreach test_mode {0 1} {
+        if {$test_mode && ![llength [get_ports -quiet tck]]} {
+            continue
+        }
+        set_case_analysis $test_mode [get_ports test_mode]
+        foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {![get_property $pin is_port]} {
+                    dict set result [get_full_name [get_cells -of_objects $pin]] 1
+                }
+            }
+        }
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    return [dict keys $result]
+}
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+if {$eco_setup_margin > 0} {
+    set swapped [dict create]
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [eco2_setup_ends $eco_setup_margin]
+        puts [format "eco2: setup margin round %d: %d endpoints under %.1f ps" $round [llength $ends] $eco_setup_margin]
+        set count 0
+        foreach end $ends {
+            lassign $end endpoint slack drivers
+            foreach inst $drivers {
+                set name [get_full_name $inst]
+                set cell [get_lib_cells -of_objects $inst]
+                set faster [lindex [eco2_faster $cell] 0]
+                if {$faster eq {} || [dict exists $swapped $name] && [dict get $swapped $name] eq "kept"} {
+                    continue
+                }
+                if {![dict exists $swapped $name]} {
+                    dict set swapped $name [get_name $cell]
+                }
+                replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+                puts [format "eco2: setup %.1f ps at %s: %s %s -> %s" $slack $endpoint $name [get_name $cell] $faster]
+                incr count
+            }
+        }
+        if {!$count} {
+            break
+        }
+        # Swaps on a hold path under the margin are taken back and kept from further rounds
+        foreach name [eco2_hold_ends $eco_hold_margin] {
+            if {[dict exists $swapped $name] && [dict get $swapped $name] ne "kept"} {
+                set inst [get_cells $name]
+                puts "eco2: [get_name [get_lib_cells -of_objects $inst]] at $name taken back to [dict get $swapped $name] for hold"
+                replace_cell $inst [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+                dict set swapped $name kept
+            }
+        }
+    }
+    foreach end [eco2_setup_ends $eco_setup_margin] {
+        puts [format "eco2: setup margin left: %.1f ps at %s" [lindex $end 1] [lindex $end 0]]
+    }
+    eco2_status "setup margin"
+}
+
 # SLEW AND LOAD
 proc eco2_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -327,11 +438,62 @@ foreach net $nets {
 }
 puts "eco2: [llength $nets] nets routed again, of [llength $changed] changed cells and [llength $neighbours] cells beside them"
 global_route -end_incremental
-if {[catch {detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "eco2: FAILED in detailed routing: $message"
-    puts "eco2: the input database is copied unchanged"
-    file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
-    exit 3
+
+# DRT-1231 ('Pin ... does not have access point') stopped both routing attempts of run C5 on the SI
+# pin of a flop that no changed net reaches. As 'signoff help closing' advises, the wires of every
+# signal net of that pin's cell are destroyed too and detailed routing runs again, up to
+# ECO_ROUTE_ATTEMPTS times; any other router error, or a pin that stops it twice, keeps the input.
+proc eco2_unescape {name} {
+    return [string map {"\\" ""} $name]
+}
+proc eco2_unroute_cell_of {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last "/" $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [eco2_unescape $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return -1
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+set stopped_at {}
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pin_name {}
+    if {$message eq "DRT-1231"} {
+        regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name
+    }
+    if {$pin_name eq {} || $pin_name in $stopped_at || $attempt >= $route_attempts} {
+        puts "eco2: FAILED in detailed routing (attempt $attempt): $message"
+        puts "eco2: the input database is copied unchanged"
+        file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+        exit 3
+    }
+    lappend stopped_at $pin_name
+    set count [eco2_unroute_cell_of $pin_name]
+    if {$count < 0} {
+        puts "eco2: FAILED, no cell found for $pin_name"
+        file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
+        exit 3
+    }
+    puts "eco2: detailed routing attempt $attempt stopped at DRT-1231 on $pin_name; $count nets of its cell unrouted, routing again"
 }
 set report [open $::env(ECO_WORK)/eco_resize_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $report]]
