@@ -84,11 +84,13 @@ ECO_RUN = ECO_WORK=$(dir $@) ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_RULES=$(FLOW_HO
 
 # Status 3 is a repair that stopped with an error or read worse than its input: the stage has
 # copied its input, the layout goes on so that sign-off shows every miss, and the marker file
-# (eco.failed, eco_resize.failed) makes 'make signoff' fail
+# (eco.failed, eco_resize.failed) makes 'make signoff' fail. A stage with nothing to repair copies
+# its input, and the copy keeps the input's date truncated to the second, which is older than the
+# input: a passing stage's result is touched, so that make does not run it again.
 define ECO_CHECKED
 	status=0; $(1) >> $(2) 2>&1 || status=$$?; \
 	if [ $$status = 3 ]; then touch $(3); grep '^eco' $(2); \
-	elif [ $$status != 0 ]; then exit $$status; else rm -f $(3); fi
+	elif [ $$status != 0 ]; then exit $$status; else rm -f $(3); touch $@; fi
 endef
 
 # Flat timing reads hold inside a bank a few picoseconds worse than the bank alone, and sign-off
