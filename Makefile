@@ -55,7 +55,10 @@ CHECKS = $(BUILD)/checks
 
 .PHONY: signoff layout signoff-bank signoff-top own-checks ir-scaling
 
+# Each tracked file is first dated by its last commit (scripts/commit_dates.py), so that a build
+# folder kept from an earlier checkout is built again only where a commit changed an input
 layout:
+	python3 scripts/commit_dates.py
 	$(MAKE) bank-eco
 	$(MAKE) bank-finish
 	$(MAKE) bank-views
