@@ -372,20 +372,21 @@ if {![llength $moved]} {
     write_db $::env(ECO_ODB_OUT)
 } else {
 
-# PLACEMENT AND ROUTING OF THE CHANGED CELLS
+# PLACEMENT AND ROUTING OF THE NEW AND RESIZED CELLS
 # On run C5's first attempt the router stopped with DRT-1231 ('does not have access point') on the
 # SI pin of a flop beside a new cell, after 30 spacing markers on M1 and M2 had outlasted two
-# passes, with only the changed cells' nets unrouted. So the changed cells keep a site free on each
-# side, and the small signal nets of every cell within 3 um of them are routed again too.
+# passes, with only the changed cells' nets unrouted. So the new and resized cells keep a site free
+# on each side, and the small signal nets of every cell within 3 um of them are routed again too.
+# Cells that only changed threshold stay where they are, with their wires.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-set padded [lmap inst $changed {get_cells [$inst getName]}]
+set padded [lmap inst $moved {get_cells [$inst getName]}]
 set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $padded -left 0 -right 0
@@ -395,7 +396,7 @@ foreach inst $locked {
 
 set reach [expr {3 * [$block getDbUnitsPerMicron]}]
 set windows {}
-foreach inst $changed {
+foreach inst $moved {
     set box [$inst getBBox]
     lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
@@ -413,7 +414,7 @@ foreach inst [$block getInsts] {
     }
 }
 set nets {}
-foreach inst $changed {
+foreach inst $moved {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -436,7 +437,7 @@ foreach net $nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco2: [llength $nets] nets routed again, of [llength $changed] changed cells and [llength $neighbours] cells beside them"
+puts "eco2: [llength $nets] nets routed again, of [llength $moved] new or resized cells and [llength $neighbours] cells beside them"
 global_route -end_incremental
 
 # DRT-1231 ('Pin ... does not have access point') stopped both routing attempts of run C5 on the SI
