@@ -116,12 +116,14 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 # worse than the top's sign-off does (runs/closure.rst, run C5: setup -2.4 ps on a path that the top
 # read at +1.2, hold -6.6 ps on an input that it read at +1.9), so the round gives the input ports
 # TOP_ECO_INPUT_HOLD_MARGIN more hold and every endpoint TOP_ECO_SETUP_MARGIN of setup, the latter
-# by threshold swaps only (ps). When detailed routing stops at DRT-1231, the nets of the pin's cell
-# are unrouted too and routing runs again, up to three times.
+# by threshold swaps only (ps). When detailed routing in place stops at DRT-1231, every net is
+# routed again from its guides, and setup margin and slew are then repaired by threshold swaps on
+# the round's own extraction (flow/scripts/eco_swap.tcl writes them).
 TOP_ECO_INPUT_HOLD_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 10
 
-$(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_resize.tcl flow/scripts/eco_extract.tcl
+$(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_resize.tcl flow/scripts/eco_extract.tcl \
+    flow/scripts/eco_swap.tcl
 	rm -f $(TOP_BUILD)/logs/eco_resize.log
 	ECO_ODB_IN=$< ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(dir $@)eco_resize_in.spef \
 	    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco_extract.tcl > $(TOP_BUILD)/logs/eco_resize.log 2>&1

@@ -12,8 +12,12 @@
 #   of its family that brings its net under 95% of the limit without adding a miss elsewhere.
 # A driver is first tried at a faster threshold, which keeps its footprint and wires. Only cells
 # that are new or of another size are legalized, and only their nets and those of their neighbours
-# are routed again; every other net keeps its wires. A result that its own extraction reads worse than its input
-# is not kept: the input is copied and the script exits with status 3 (see flow/flow.mk).
+# are routed again; every other net keeps its wires, unless the router stops at DRT-1231, when all
+# nets are routed again from their guides. A result that its own extraction reads worse than its
+# input is not kept: the input is copied and the script exits with status 3 (see flow/flow.mk). After
+# routing, the setup margin and the slew limit are read again on the round's own extraction and
+# repaired by threshold swaps only (see AFTER ROUTING).
+set eco2_dir [file dirname [file normalize [info script]]]
 define_corners slow fast
 foreach library $::env(ECO_SLOW_LIBS) {
     read_liberty -corner slow $library
@@ -265,7 +269,12 @@ proc eco2_hold_ends {margin} {
     return [dict keys $result]
 }
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-if {$eco_setup_margin > 0} {
+proc eco2_setup_swaps {label} {
+    set eco_setup_margin $::eco_setup_margin
+    set eco_hold_margin $::eco_hold_margin
+    if {$eco_setup_margin <= 0} {
+        return
+    }
     set swapped [dict create]
     for {set round 1} {$round <= 3} {incr round} {
         set ends [eco2_setup_ends $eco_setup_margin]
@@ -304,13 +313,16 @@ if {$eco_setup_margin > 0} {
     foreach end [eco2_setup_ends $eco_setup_margin] {
         puts [format "eco2: setup margin left: %.1f ps at %s" [lindex $end 1] [lindex $end 0]]
     }
-    eco2_status "setup margin"
+    eco2_status $label
 }
+eco2_setup_swaps "setup margin"
 
 # SLEW AND LOAD
 proc eco2_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+# With resize 0 only threshold swaps are tried, which need no routing
+proc eco2_slew_repair {resize} {
 foreach miss [eco2_violators] {
     lassign $miss kind name limit
     set net [eco2_net_of $name]
@@ -323,7 +335,11 @@ foreach miss [eco2_violators] {
     set cell [get_lib_cells -of_objects $inst]
     set count [eco2_misses]
     set done 0
-    foreach larger [concat [eco2_faster $cell] [eco2_larger $cell]] {
+    set candidates [eco2_faster $cell]
+    if {$resize} {
+        lappend candidates {*}[eco2_larger $cell]
+    }
+    foreach larger $candidates {
         replace_cell $inst [lindex [get_lib_cells */$larger] 0]
         set worst [eco2_worst_slew $net]
         set now [eco2_misses]
@@ -339,6 +355,8 @@ foreach miss [eco2_violators] {
         puts "eco2: [get_full_name $inst] left as [get_name $cell]"
     }
 }
+}
+eco2_slew_repair 1
 set repaired [eco2_status repaired]
 
 set changed {}
@@ -440,36 +458,13 @@ foreach net $nets {
 puts "eco2: [llength $nets] nets routed again, of [llength $moved] new or resized cells and [llength $neighbours] cells beside them"
 global_route -end_incremental
 
-# DRT-1231 ('Pin ... does not have access point') stopped both routing attempts of run C5 on the SI
-# pin of a flop that no changed net reaches. As 'signoff help closing' advises, the wires of every
-# signal net of that pin's cell are destroyed too and detailed routing runs again, up to
-# ECO_ROUTE_ATTEMPTS times; any other router error, or a pin that stops it twice, keeps the input.
-proc eco2_unescape {name} {
-    return [string map {"\\" ""} $name]
-}
-proc eco2_unroute_cell_of {pin_name} {
-    set block [ord::get_db_block]
-    set slash [string last "/" $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [eco2_unescape $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        return -1
-    }
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
-set stopped_at {}
+# DRT-1231 ('Pin ... does not have access point') stopped every routing in place on this routed top:
+# C5's two attempts and C6's first start on u_front_end/u_transport/second_lanes[412] SI, and, once
+# that cell's nets were unrouted too as 'signoff help closing' advises, C6's second attempt on
+# another flop's D (u_front_end/u_unpack.lane_significand[370]), each after 30 minutes. So at the
+# first DRT-1231 every wire except the supplies' is destroyed and all nets are routed again from
+# their guides, as the ECO stage does; any other router error, or a second stop, keeps the input.
+set rerouted_all 0
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -481,20 +476,23 @@ for {set attempt 1} {1} {incr attempt} {
     if {$message eq "DRT-1231"} {
         regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name
     }
-    if {$pin_name eq {} || $pin_name in $stopped_at || $attempt >= $route_attempts} {
+    if {$pin_name eq {} || $rerouted_all} {
         puts "eco2: FAILED in detailed routing (attempt $attempt): $message"
         puts "eco2: the input database is copied unchanged"
         file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
         exit 3
     }
-    lappend stopped_at $pin_name
-    set count [eco2_unroute_cell_of $pin_name]
-    if {$count < 0} {
-        puts "eco2: FAILED, no cell found for $pin_name"
-        file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
-        exit 3
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
-    puts "eco2: detailed routing attempt $attempt stopped at DRT-1231 on $pin_name; $count nets of its cell unrouted, routing again"
+    set rerouted_all 1
+    puts "eco2: detailed routing attempt $attempt stopped at DRT-1231 on $pin_name; all $count routed nets unrouted, routing again from their guides"
 }
 set report [open $::env(ECO_WORK)/eco_resize_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $report]]
@@ -511,11 +509,40 @@ check_placement
 write_db $::env(ECO_ODB_OUT)
 }
 
+set written [dict create]
+foreach inst [$block getInsts] {
+    dict set written [$inst getName] [[$inst getMaster] getName]
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RULES)
 write_spef $::env(ECO_WORK)/eco_resize.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_WORK)/eco_resize.spef
+}
+
+# AFTER ROUTING
+# Routing, above all from the guides, moves wires. The setup margin and the slew limit are read again
+# on the extraction, and repaired by threshold swaps only, which keep every wire, so the extraction
+# stays valid. They are written to the database in a session of their own (eco_swap.tcl).
+eco2_status routed
+eco2_setup_swaps "routed, setup margin"
+eco2_slew_repair 0
+set swaps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $written $name] ne $master} {
+        lappend swaps [list $name $master]
+    }
+}
+if {[llength $swaps]} {
+    set handle [open $::env(ECO_WORK)/eco_resize_swaps.txt w]
+    foreach swap $swaps {
+        puts $handle $swap
+    }
+    close $handle
+    puts "eco2: [llength $swaps] threshold swaps after routing"
+    exec env ECO_SWAPS=$::env(ECO_WORK)/eco_resize_swaps.txt openroad -no_init -exit $eco2_dir/eco_swap.tcl >@ stdout 2>@ stderr
 }
 set after [eco2_status after]
 
