@@ -121,13 +121,16 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 # the round's own extraction (flow/scripts/eco_swap.tcl writes them).
 TOP_ECO_INPUT_HOLD_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 10
+# The routed top stopped every routing in place at DRT-1231 (run C5 twice, run C6 twice, each time
+# at a flop pin that no changed net reaches), so its round routes all nets from their guides
+TOP_ECO_ROUTE_IN_PLACE = 0
 
 $(TOP_RESULTS)/5_5_eco_resize.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/eco_resize.tcl flow/scripts/eco_extract.tcl \
     flow/scripts/eco_swap.tcl
 	rm -f $(TOP_BUILD)/logs/eco_resize.log
 	ECO_ODB_IN=$< ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(dir $@)eco_resize_in.spef \
 	    openroad -no_init -threads $(FLOW_CORES) -exit $(CURDIR)/flow/scripts/eco_extract.tcl > $(TOP_BUILD)/logs/eco_resize.log 2>&1
-	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	$(call ECO_CHECKED,ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ROUTE_IN_PLACE=$(TOP_ECO_ROUTE_IN_PLACE) \
 	    $(call ECO_RUN,$(TOP_FLOW),M7,5_4_eco.odb,eco_resize.tcl,ECO_SPEF=$(dir $@)eco_resize_in.spef),$(TOP_BUILD)/logs/eco_resize.log,$(TOP_RESULTS)/eco_resize.failed)
 	$(call UPDATE,$@,$(TOP_RESULTS)/5_route.odb)
 

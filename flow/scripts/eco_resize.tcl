@@ -464,7 +464,25 @@ global_route -end_incremental
 # another flop's D (u_front_end/u_unpack.lane_significand[370]), each after 30 minutes. So at the
 # first DRT-1231 every wire except the supplies' is destroyed and all nets are routed again from
 # their guides, as the ECO stage does; any other router error, or a second stop, keeps the input.
+# ECO_ROUTE_IN_PLACE = 0 skips the attempt in place
+proc eco2_unroute_all {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
 set rerouted_all 0
+if {[info exists ::env(ECO_ROUTE_IN_PLACE)] && !$::env(ECO_ROUTE_IN_PLACE)} {
+    set count [eco2_unroute_all]
+    set rerouted_all 1
+    puts "eco2: no routing in place: all $count routed nets unrouted, routing again from their guides"
+}
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(ECO_WORK)/eco_resize_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -482,15 +500,7 @@ for {set attempt 1} {1} {incr attempt} {
         file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
         exit 3
     }
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
+    set count [eco2_unroute_all]
     set rerouted_all 1
     puts "eco2: detailed routing attempt $attempt stopped at DRT-1231 on $pin_name; all $count routed nets unrouted, routing again from their guides"
 }
