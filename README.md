@@ -26,6 +26,14 @@ C4 left over the slew limit (323.2 ps) at LVT, with no routing, and the finish s
 (runs/closure.rst, sections Clean rebuild C4 and Second ECO round and run C5). The release runs and
 the figures below come from C5 unless another run is named.
 
+Run C6 (flow of 5c6c8fc) carries C5 on with a second ECO round that gives flat timing its margins:
+10 ps more hold on the input ports, 10 ps of setup by threshold swaps, and, since every routing in
+place on the routed top stopped at DRT-1231, a route of all nets from their guides with threshold
+swaps after it. On C6, flat hold passes in every mode (+5.4 ps func, +7.2 shift, +4.6 capture at
+FF) and flat setup misses by -3.5 ps at SS on one endpoint (runs/closure.rst, section Flat margins
+in the second ECO round: run C6). C6's top sign-off had passed every check up to `ir` and was still
+in `drc` when this was committed, so C6 is not yet signed off and release 1.0 stays C5's.
+
 ## RTL freeze
 
 The RTL is frozen at commit b10f8c3, and no RTL change has been made since. The column 2 aligners'
@@ -58,7 +66,7 @@ C2's and C4's.
 | bank setup / hold | 0 ps | +6.6 ps (SS) / +15.8 ps (FF), all modes | sign-off C5 |
 | top setup at SS | 0 ps | +1.2 ps, func and mbist (C3 before an ECO step -13.8, C2 -49.6, C1 -53.5, A6 -38.8) | sign-off C5 |
 | top hold | 0 ps | +1.9 ps at FF, +19.3 at TT, +40.6 at SS; shift and capture +0.4 at FF (C3 +2.7, C2 -8.4 at FF) | sign-off C5 |
-| flat setup / hold | 0 ps | -2.4 ps SS on one lockup latch's scan path that the top's sign-off passes / -5.1 ps FF (func), -2.3 (shift), -6.6 (capture) on `rst_n` and `res_ready` to their first registers | `scripts/flat_timing.py`, C5 |
+| flat setup / hold | 0 ps | -2.4 ps SS on one lockup latch's scan path that the top's sign-off passes / -5.1 ps FF (func), -2.3 (shift), -6.6 (capture) on `rst_n` and `res_ready` to their first registers; on C6 setup -3.5 ps SS on another lockup latch's scan path (bank 2 to `mem_context[11]`) / hold +5.4, +7.2, +4.6 ps FF | `scripts/flat_timing.py`, C5 and C6 |
 | clock insertion, flat | at most 600 ps | 626.9 to 754.0 ps SS (rising edge 626.9 to 694.5), 503.2 to 585.6 TT, 427.5 to 506.4 FF | `scripts/flat_timing.py`, C5 |
 | clock skew, flat | at most 100 ps | 127.1 ps SS, 82.4 TT, 78.9 FF over all sinks; at SS the rising-edge sinks span 67.6 ps and the rest is the lockup latches' falling edge (C2 129.8, 105.5, 102.3) | same |
 | clock-pin slew | 60 ps at TT | 35.9 ps | same |
@@ -97,15 +105,18 @@ Closed:
 Open, with the figure and the cause (rows in [signoff/pending](signoff/pending) for the project's
 own checks):
 
-- flat setup -2.4 ps at SS on one endpoint, the half-cycle scan path from bank 4's closing lockup
-  latch to the transport's `second_lanes[53]` SI. The top's sign-off, timing the bank by its model,
-  passes it. The hop is long because column 2's aligners sit over column 1's spine and the region
-  planner sends that chain west;
-- flat hold -5.1 ps at FF (func), -2.3 (shift), -6.6 (capture) on `res_ready` and `rst_n`, which
-  the top's sign-off reads at +1.9 and +2.2 ps: the input delays follow the mean register arrival,
-  and flat timing, which sees the banks' registers, takes an earlier reference pin. The second ECO
-  round can give the inputs 10 ps more hold, but its 4 hold buffers could not be routed in place
-  on the routed top (DRT-1231), so it is off;
+- flat setup -2.4 ps at SS on one endpoint on C5, the half-cycle scan path from bank 4's closing
+  lockup latch to the transport's `second_lanes[53]` SI. The top's sign-off, timing the bank by its
+  model, passes it. On C6 that path passes and another misses by -3.5 ps, from bank 2's closing
+  lockup latch to `g_column[0].u_align_column/mem_context[11]` SI, with no top cell on it for a
+  threshold swap: flat timing reads these paths 3.6 to 6.3 ps worse than the top's sign-off;
+- flat hold on C5: -5.1 ps at FF (func), -2.3 (shift), -6.6 (capture) on `res_ready` and `rst_n`:
+  the input delays follow the mean register arrival, and flat timing, which sees the banks'
+  registers, takes an earlier reference pin. Closed on C6 by 10 ps more input hold (+5.4, +7.2,
+  +4.6 ps), which C6's sign-off has not yet finished judging;
+- every routing in place on the routed top stops at DRT-1231 at a flop pin that no changed net
+  reaches (C5 twice, C6 twice, and the bank once in a test), so the second ECO round now routes all
+  nets from their guides (83 minutes at the top);
 - clock insertion 626.9 to 754.0 ps at SS against 600 (every sink misses: the trunk takes about
   300 ps and the bank's tree about 235 ps); skew 127.1 ps at SS against 100 over all sinks, 67.6
   ps over the rising-edge sinks, the rest being the lockup latches' falling edge;
@@ -147,9 +158,11 @@ builds both levels from RTL to GDS with the ECO stage (at the top, with its seco
 and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
 (`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
 Its runs from an empty folder (C1, C2 and C4, five to six hours on eight cores) and C5, which
-carried C4 on, are recorded in runs/closure.rst with any step that was run by hand. A stage is redone
-when its inputs are newer, and a bank view or ECO result is copied only when its content changed,
-so a checkout moved to a new commit redoes only what that commit changed. The flow stages are also
+carried C4 on, and C6, which carried C5 on, are recorded in runs/closure.rst with any step that was
+run by hand. A stage is redone when its inputs are newer, and a bank view or ECO result is copied
+only when its content changed. `make layout` first dates each tracked file by the last commit that
+changed it (`scripts/commit_dates.py`, which fails on a shallow clone), so a build folder kept from
+an earlier checkout, or a checkout moved to a new commit, redoes only what the commits changed. The flow stages are also
 reachable one at a time with `make -f flow/flow.mk bank-synth ... bank-finish
 bank-views top-synth ... top-finish`. `build/` may be a link to a cache folder;
 everything in it is rebuilt from committed files.
