@@ -135,7 +135,10 @@ own checks):
 
 Release 1.0 is commit e6c4b50: the RTL of b10f8c3, the flow with both ECO rounds, and the
 constraints that run C5 was built and signed off with. Its layout is run C5's. The commits after it
-change only records and documents. `signoff run --release` on C5 gives SIGNOFF PASS for both
+change records and documents, the second ECO round (flat margins, the route from the guides and the
+threshold swaps after it, e39857a to 5c6c8fc), `make layout`'s dating of files by their commits and
+a touch of a passing ECO stage's result; a build at a later commit therefore gives run C6's top, not
+C5's. Check out e6c4b50 to rebuild release 1.0. `signoff run --release` on C5 gives SIGNOFF PASS for both
 levels (runs/closure.rst, section Second ECO round and run C5). It is released with the open items
 above.
 
