@@ -154,8 +154,9 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed in 31 minutes on a clean clone of 632e6ab with an empty
-HOME, on 15 cores shared with a flow run.
+`scripts/check_floorplan.py`. It passed in 34 minutes on a clean clone of 32dc3c8 with an empty
+HOME, on 15 cores shared with two flow runs (its lock comparison was not applicable in that
+folder; on 632e6ab it passed in 31 minutes with the lock compared).
 
     make signoff
 
