@@ -156,7 +156,7 @@ both levels, takes the bank through placement (with the scan stitch), runs
 the placed bank to its floorplan and scan targets with
 `scripts/check_floorplan.py`. It passed in 34 minutes on a clean clone of 32dc3c8 with an empty
 HOME, on 15 cores shared with two flow runs (its lock comparison was not applicable in that
-folder; on 632e6ab it passed in 31 minutes with the lock compared).
+folder; it had passed on 632e6ab in 31 minutes).
 
     make signoff
 
