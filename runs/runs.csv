@@ -44,3 +44,4 @@ elorn_esu,eco_resize,0.0012,,0.0066,0,0,,e6c4b50 (run C5; one driver RVT to LVT,
 elorn_esu,eco_resize,0.0012,,0.0066,0,,,e39857a (run C6 on a copy of C5's build folder, first start; 10 ps setup margin by threshold swaps and 10 ps more input hold; 3255 nets unrouted around 24 changed cells of which 20 only changed threshold; stopped by hand)
 elorn_esu,eco_resize,0.0012,,0.0066,0,41,,9b15356 (run C6, second start; 432 nets unrouted around the 4 new cells; DRT-1231 on second_lanes[412] SI after 41 markers; its cell's 4 nets unrouted; DRT-1231 again on lane_significand[370] D after 80 markers; stopped by hand)
 elorn_esu,eco_resize,0.0028,,0.0072,0,0,,5c6c8fc (run C6; 4 hold buffers and 20 threshold swaps, all 73835 nets routed again from their guides in 83 min, 18 threshold swaps after routing; 0 markers, 0 slew misses; flat setup -3.5 ps at SS on bank 2's lockup latch to mem_context[11] SI, flat hold +5.4 / +7.2 / +4.6 ps at FF)
+elorn_esu,finish,0.0028,0.000,0.0072,0,0,9248,5c6c8fc (run C6; sign-off SIGNOFF PASS 30 after the bank's own sign-off; flat hold passes, flat setup -3.5 ps)

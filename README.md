@@ -31,10 +31,11 @@ Run C6 (flow of 5c6c8fc) carries C5 on with a second ECO round that gives flat t
 place on the routed top stopped at DRT-1231, a route of all nets from their guides with threshold
 swaps after it. On C6, flat hold passes in every mode (+5.4 ps func, +7.2 shift, +4.6 capture at
 FF) and flat setup misses by -3.5 ps at SS on one endpoint (runs/closure.rst, section Flat margins
-in the second ECO round: run C6). C6's first top sign-off gave SIGNOFF FAIL on `levels` and
-`record` only, because C5's bank sign-off had been copied in for a bank GDS that C6 wrote again;
-the bank's own sign-off and the top's again were running when this was committed. C6 is not signed
-off, and release 1.0 stays C5's.
+in the second ECO round: run C6). On C6 both levels give SIGNOFF PASS (bank 29 passed, top 30
+passed; top setup +2.8 ps at SS, hold +10.8 ps at FF and +7.2 ps in shift and capture), with
+`make signoff`'s steps after the layout run by hand, once again after a first top sign-off that
+failed `levels` and `record` because C5's bank sign-off had been copied in for a bank GDS that C6
+wrote again. `signoff run --release` has not been run on C6, so release 1.0 stays C5's.
 
 ## RTL freeze
 
