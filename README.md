@@ -116,7 +116,7 @@ own checks):
 - flat hold on C5: -5.1 ps at FF (func), -2.3 (shift), -6.6 (capture) on `res_ready` and `rst_n`:
   the input delays follow the mean register arrival, and flat timing, which sees the banks'
   registers, takes an earlier reference pin. Closed on C6 by 10 ps more input hold (+5.4, +7.2,
-  +4.6 ps), which C6's sign-off has not yet finished judging;
+  +4.6 ps), and C6's sign-off passes;
 - every routing in place on the routed top stops at DRT-1231 at a flop pin that no changed net
   reaches (C5 twice, C6 twice, and the bank once in a test), so the second ECO round now routes all
   nets from their guides (83 minutes at the top);
