@@ -78,7 +78,7 @@
    "+test=registers",
    "+test=tap",
    "+test=tapreset +seed=1",
-   "+test=bistfault +sram_fault=u_bank0*sram1,a7,46,1"
+   "+test=bistfault +sram_fault=u_bank0*sram1,a7,46,1;u_bank5*sram1,3b,17,0;u_bank4*sram1,5f,9,1;u_bank4*sram1,13,2,0;u_bank3*sram0,c6,40,1;u_bank3*sram0,c6,33,1"
   ]
  },
  "spec": "doc/plan.rst",

@@ -475,6 +475,31 @@ def contexts(rng):
             last = index >= 238
             stream.beat(44 + index % 2, make(), last=last, window=window if 4 <= index < 236 else 0,
                         sync=index == 0, timed=False)
+
+    # three contexts in turn, so that every beat parks one set and restores into it, and both sets take restores
+    # Each vector cancels down to one small element, so a wrong digit or count in any parked word shows in the
+    # result. Bank 4 takes large positive chunks, so that a park finds S + C of a segment at 2^56 or more with a
+    # small count, and bank 0 and the rest of the accumulator take elements of any size.
+    for group in range(4):
+        members = [48 + 3 * group + index for index in range(3)]
+        kept = {context: finite(rng, segment=rng.randint(0, 2)) for context in members}
+        beats = {}
+        for context in members:
+            elements = []
+            for _ in range(5):
+                elements += [finite(rng, segment=6 * rng.randint(0, 5) + 4, offset=rng.randint(2, 3), sign=0)
+                             for _ in range(3)]
+                elements += [finite(rng, segment=6 * rng.randint(0, 6)) for _ in range(3)]
+                elements += [finite(rng, sign=rng.getrandbits(1) if group % 2 else 0) for _ in range(2)]
+            negated = [element ^ model.SIGN_BIT for element in elements]
+            rng.shuffle(negated)
+            beats[context] = [elements[i:i + 8] for i in range(0, len(elements), 8)] + \
+                [negated[i:i + 8] for i in range(0, len(negated), 8)]
+        for index in range(len(beats[members[0]])):
+            for context in members:
+                stream.beat(context, beats[context][index], sync=group == 0 and index == 0, timed=False)
+        for context in members:
+            stream.beat(context, [kept[context]], 0x01, last=True, mode=rng.randint(0, 3), timed=False)
     return stream
 
 

@@ -57,9 +57,8 @@ module elorn_esu_tb;
     localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
     localparam logic [3:0] IR_BYPASS = 4'b1111;
     localparam int MACROS = 12;
-    localparam int FAULT_MACRO = 1;                   // bank 0, SRAM 1
-    localparam logic [7:0] FAULT_ADDRESS = 8'hA7;     // the word 4c + 3 that parking never uses
-    localparam logic [5:0] FAULT_BIT = 6'd46;
+    localparam int MAX_FAULTS = 16;
+    localparam logic [63:0] CHECKERBOARD = 64'h5555_5555_5555_5555;
 
     // DUT PORTS
     logic         clk;
@@ -1096,31 +1095,129 @@ module elorn_esu_tb;
         test_stream("tapreset", 4000);
     endtask
 
-    // The run's +sram_fault makes the model's cell at FAULT_ADDRESS, FAULT_BIT of FAULT_MACRO stuck
+    // FAULTY CELLS
+    // The bench reads the SRAM model's +sram_fault list too, and takes the macro of each entry from
+    // the bank and SRAM numbers in its instance pattern (u_bank4*sram1 is macro 9).
+    int fault_count;
+    int fault_macro [MAX_FAULTS];
+    int fault_address [MAX_FAULTS];
+    int fault_bit [MAX_FAULTS];
+    int fault_value [MAX_FAULTS];
+
+    function automatic int digit_after(input string text, input string key);
+        for (int index = 0; index + key.len() < text.len(); index++)
+            if (text.substr(index, index + key.len() - 1) == key && text[index + key.len()] >= "0" &&
+                text[index + key.len()] <= "9")
+                return int'(text[index + key.len()]) - int'("0");
+        return -1;
+    endfunction
+
+    task automatic add_fault(input string entry);
+        string fields [4];
+        int field;
+        int bank;
+        int macro_sram;
+        field = 0;
+        foreach (fields[index])
+            fields[index] = "";
+        for (int index = 0; index < entry.len(); index++) begin
+            if (entry[index] == ",")
+                field++;
+            else if (field < 4)
+                fields[field] = $sformatf("%s%c", fields[field], entry[index]);
+        end
+        bank = digit_after(fields[0], "bank");
+        macro_sram = digit_after(fields[0], "sram");
+        if (field != 3 || bank < 0 || bank > 5 || macro_sram < 0 || macro_sram > 1 ||
+            fault_count == MAX_FAULTS) begin
+            fail({"cannot read the fault ", entry});
+            return;
+        end
+        fault_macro[fault_count] = 2 * bank + macro_sram;
+        void'($sscanf(fields[1], "%h", fault_address[fault_count]));
+        void'($sscanf(fields[2], "%d", fault_bit[fault_count]));
+        void'($sscanf(fields[3], "%d", fault_value[fault_count]));
+        fault_count++;
+    endtask
+
+    task automatic read_faults();
+        string setting;
+        string entry;
+        fault_count = 0;
+        if (!$value$plusargs("sram_fault=%s", setting))
+            return;
+        entry = "";
+        for (int index = 0; index <= setting.len(); index++) begin
+            if (index < setting.len() && setting[index] != ";") begin
+                entry = $sformatf("%s%c", entry, setting[index]);
+            end else begin
+                add_fault(entry);
+                entry = "";
+            end
+        end
+    endtask
+
+    // First failing read of a macro in March C- order and the lowest bit that fails in it, or -1
+    task automatic first_failure(input int macro, output int address, output int failing_bit);
+        logic [63:0] expected;
+        int word;
+        bit one;
+        address = -1;
+        failing_bit = -1;
+        for (int background = 0; background < 2; background++) begin
+            for (int element = 1; element < 6; element++) begin
+                for (int count = 0; count < 256; count++) begin
+                    word = (element == 3 || element == 4) ? 255 - count : count;
+                    one = element == 2 || element == 4;
+                    expected = (background != 0 ? CHECKERBOARD : 64'h0) ^
+                               {64{one ^ (background != 0 && word % 2 == 1)}};
+                    for (int fault = 0; fault < fault_count; fault++) begin
+                        if (fault_macro[fault] == macro && fault_address[fault] == word &&
+                            int'(expected[fault_bit[fault]]) != fault_value[fault] &&
+                            (failing_bit < 0 || fault_bit[fault] < failing_bit)) begin
+                            address = word;
+                            failing_bit = fault_bit[fault];
+                        end
+                    end
+                    if (address >= 0)
+                        return;
+                end
+            end
+        end
+    endtask
+
+    // The run's +sram_fault list makes cells of some macros stuck, and every other macro must pass
     task automatic test_bist_fault();
         logic [63:0] captured;
         logic [47:0] status;
         longint started;
+        int address;
+        int failing_bit;
+        read_faults();
+        if (fault_count == 0)
+            fail("bistfault needs +sram_fault");
         tap_lock();
         tap_reset();
         tap_ir(IR_BIST_CTRL);
-        tap_dr(36, {28'h0, 4'(FAULT_MACRO), BIST_KEY}, captured, 1'b0);
+        tap_dr(36, {28'h0, 4'(fault_macro[0]), BIST_KEY}, captured, 1'b0);
         wait (!op_ready);
         started = cycle;
         wait (op_ready);
         if (cycle - started < BIST_OPERATIONS)
             fail($sformatf("op_ready low for only %0d cycles during BIST", cycle - started));
         for (int macro = 0; macro < MACROS; macro++) begin
-            if (macro != FAULT_MACRO) begin
+            first_failure(macro, address, failing_bit);
+            if (address < 0) begin
                 check_macro(macro);
                 continue;
             end
             select_macro(macro);
             read_status(status);
-            if (status[47] !== 1'b1 || status[46] !== 1'b1 || status[39:32] !== FAULT_ADDRESS ||
-                status[45:40] !== FAULT_BIT || status[31:0] === signature_memory[0])
-                fail($sformatf("faulty macro %0d: done %b fail %b address %02h bit %0d signature %08h",
-                               macro, status[47], status[46], status[39:32], status[45:40], status[31:0]));
+            if (status[47] !== 1'b1 || status[46] !== 1'b1 || status[39:32] !== 8'(address) ||
+                status[45:40] !== 6'(failing_bit) || status[31:0] === signature_memory[0])
+                fail({$sformatf("faulty macro %0d: done %b fail %b address %02h bit %0d signature %08h", macro,
+                                status[47], status[46], status[39:32], status[45:40], status[31:0]),
+                      $sformatf(", expected address %02h bit %0d", address, failing_bit)});
         end
         tap_busy = 1'b0;
         register_expect(ADDRESS_STATUS, 32'h0);

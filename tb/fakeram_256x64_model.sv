@@ -23,14 +23,16 @@ module fakeram_256x64 (
 
     // FAULT SELECTION
     // +sram_fault=INSTANCE,ADDRESS,BIT,VALUE puts one stuck-at cell into every instance whose path
-    // matches INSTANCE (hex address, decimal bit and value). Characters other than letters, digits,
-    // underscores and stars compare as one dot, and a star stands for any text, so one pattern such
-    // as u_bank3*sram1 matches RTL paths and flattened netlist paths (u_bank3.u_u_sram1.u_macro)
-    // alike.
-    bit                  faulty;
-    reg [ADDR_WIDTH-1:0] fault_address;
-    int                  fault_bit;
-    bit                  fault_value;
+    // matches INSTANCE (hex address, decimal bit and value). Several cells are given as a list of
+    // such entries separated by semicolons. Characters other than letters, digits, underscores and
+    // stars compare as one dot, and a star stands for any text, so one pattern such as
+    // u_bank3*sram1 matches RTL paths and flattened netlist paths (u_bank3.u_u_sram1.u_macro) alike.
+    localparam int MAX_FAULTS = 8;
+
+    int                  faults;
+    reg [ADDR_WIDTH-1:0] fault_address [MAX_FAULTS];
+    int                  fault_bit [MAX_FAULTS];
+    bit                  fault_value [MAX_FAULTS];
 
     function automatic string plain_path(input string text);
         string result;
@@ -85,54 +87,74 @@ module fakeram_256x64 (
         return 1'b1;
     endfunction
 
+    task automatic add_fault(input string path, input string text);
+        string instance_text;
+        string address_text;
+        string bit_text;
+        string value_text;
+        string part;
+        int    field;
+        int    address;
+        int    bit_index;
+        int    value;
+        field = 0;
+        part = "";
+        for (int index = 0; index <= text.len(); index++) begin
+            if (index < text.len() && text[index] != ",") begin
+                part = $sformatf("%s%c", part, text[index]);
+            end else begin
+                case (field)
+                    0: instance_text = part;
+                    1: address_text = part;
+                    2: bit_text = part;
+                    3: value_text = part;
+                    default: ;
+                endcase
+                field++;
+                part = "";
+            end
+        end
+        if (field != 4 || instance_text.len() == 0 || $sscanf(address_text, "%h", address) != 1 ||
+            $sscanf(bit_text, "%d", bit_index) != 1 || $sscanf(value_text, "%d", value) != 1 ||
+            address < 0 || address >= WORD_DEPTH || bit_index < 0 || bit_index >= BITS || value < 0 || value > 1)
+            $error("+sram_fault entry %s is not INSTANCE,ADDRESS,BIT,VALUE", text);
+        else if (path_matches(plain_path(path), instance_text)) begin
+            if (faults == MAX_FAULTS) begin
+                $error("+sram_fault gives more than %0d cells to one instance", MAX_FAULTS);
+            end else begin
+                fault_address[faults] = ADDR_WIDTH'(address);
+                fault_bit[faults] = bit_index;
+                fault_value[faults] = value[0];
+                faults++;
+                $display("%s: bit %0d of word %0h stuck at %0d", path, bit_index, address, value[0]);
+            end
+        end
+    endtask
+
+    string path;
     string setting;
-    string instance_text;
-    string address_text;
-    string bit_text;
-    string value_text;
-    string part;
-    int    field;
-    int    address;
-    int    value;
+    string entry;
 
     initial begin
-        faulty = 1'b0;
-        fault_address = '0;
-        fault_bit = 0;
-        fault_value = 1'b0;
+        path = $sformatf("%m");
+        faults = 0;
         if ($value$plusargs("sram_fault=%s", setting)) begin
-            field = 0;
-            part = "";
+            entry = "";
             for (int index = 0; index <= setting.len(); index++) begin
-                if (index < setting.len() && setting[index] != ",") begin
-                    part = $sformatf("%s%c", part, setting[index]);
+                if (index < setting.len() && setting[index] != ";") begin
+                    entry = $sformatf("%s%c", entry, setting[index]);
                 end else begin
-                    case (field)
-                        0: instance_text = part;
-                        1: address_text = part;
-                        2: bit_text = part;
-                        3: value_text = part;
-                        default: ;
-                    endcase
-                    field++;
-                    part = "";
+                    add_fault(path, entry);
+                    entry = "";
                 end
-            end
-            if (field != 4 || instance_text.len() == 0 || $sscanf(address_text, "%h", address) != 1 ||
-                $sscanf(bit_text, "%d", fault_bit) != 1 || $sscanf(value_text, "%d", value) != 1 ||
-                address < 0 || address >= WORD_DEPTH || fault_bit < 0 || fault_bit >= BITS || value < 0 || value > 1)
-                $error("+sram_fault=%s is not INSTANCE,ADDRESS,BIT,VALUE", setting);
-            else if (path_matches(plain_path($sformatf("%m")), instance_text)) begin
-                faulty = 1'b1;
-                fault_address = ADDR_WIDTH'(address);
-                fault_value = value[0];
-                $display("%m: bit %0d of word %0h stuck at %0d", fault_bit, fault_address, fault_value);
             end
         end
     end
 
     // ACCESS
-    // A write replaces the word. The stuck cell shows on every read of its word.
+    // A write replaces the word. A stuck cell shows on every read of its word.
+    logic [BITS-1:0] read_word;
+
     always @(posedge clk) begin
         if (ce_in) begin
             if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
@@ -141,9 +163,11 @@ module fakeram_256x64 (
             end else if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
-            rd_out <= mem[addr_in];
-            if (faulty && addr_in == fault_address)
-                rd_out[fault_bit] <= fault_value;
+            read_word = mem[addr_in];
+            for (int fault = 0; fault < faults; fault++)
+                if (addr_in == fault_address[fault])
+                    read_word[fault_bit[fault]] = fault_value[fault];
+            rd_out <= read_word;
         end else begin
             rd_out <= 'x;
         end
