@@ -89,6 +89,88 @@ Coverage at commit 78db321 is 99.5% of lines and 99.1% of branches. The throughp
 figures are 800 and 400 elements per 100 cycles and 93 cycles, unchanged since the first passing
 run.
 
+Bench for the draw at commit 13fc037
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit 13fc037 the draw left seven survivors at the top and one in the bank. We extended two
+runs of the bench (commit 41f74ea) and made both draws again with ``signoff run --only
+design,bench,coverage,mutants``:
+
+- ``+sram_fault`` of the SRAM model takes a list of stuck cells separated by semicolons, and one
+  entry reads as before. The bench reads the same list, takes each macro from the bank and SRAM
+  numbers of its pattern, and steps through the March C- reads to find the first failing address
+  and its lowest failing bit. ``test=bistfault`` now sets six cells: the old one in bank 0, bit 17
+  of a word in bank 5's SRAM 1, two cells of bank 4's SRAM 1 where the one at the higher address
+  fails first, and two bits of one word in bank 3's SRAM 0.
+- ``test=contexts`` ends with twelve contexts taken three at a time, so that every beat parks a
+  set and restores into it, and both sets take restores. Each vector cancels down to one small
+  element, so an error in any parked word shows in the result. Bank 4 takes large positive
+  chunks, so that parks find S + C of a segment at 2^56 or more with a small count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - 13fc037
+     - 41f74ea
+   * - ``elorn_esu``
+     - all modules
+     - 26 of 30
+     - 28 of 30
+   * - ``elorn_esu``
+     - control logic
+     - 17 of 20
+     - 18 of 20
+   * - ``esu_bank``
+     - all modules
+     - 29 of 30
+     - 29 of 30
+   * - ``esu_bank``
+     - control logic
+     - 20 of 20
+     - 20 of 20
+
+``test=bistfault`` catches the fail-bit search of bank 5 (survivor 7) and the fail-address
+capture of bank 4 (survivor 102)::
+
+   faulty macro 11: done 1 fail 1 address 3b bit 0 signature 343f0b80, expected address 3b bit 17
+   faulty macro 9: done 1 fail 1 address 00 bit 9 signature 41b100bb, expected address 5f bit 9
+
+``test=contexts`` catches bit 5 of the count stuck at 1 in bank 4's high park resolve
+(survivor 14), with four wrong results.
+
+The five survivors left change no output that the interface defines, for any input within the
+specification:
+
+- LRU victim (top 17). With two sets, ``set_older`` is antisymmetric from reset on, because each
+  grant writes both entries. The extra victim bit of set 1 therefore appears only when set 0 is a
+  victim as well, and the lowest index wins, so the victim set is unchanged.
+- Digit bus valid without its reset (top 27). The spine stage is reset, so the bus valid is low
+  from the second cycle of reset. The normalizer is in reset when it sees the first cycle's valid,
+  so its digit count stays at zero, and the first digit of the next pass rewrites whatever it
+  loads then. Only an ``rst_n`` shorter than two cycles would show it, and the minimum is 8.
+- Rounder ``aligned_valid`` stuck at 1 (top 95). The result register then reloads every cycle
+  from the aligned registers, which change only with ``sum_valid``. The two differ only after a
+  reset that catches a sum in the first stage, and then only in ``res_data``, ``res_flags`` and
+  ``res_ctx`` while ``res_valid`` is low, which the interface leaves free.
+- ``check_read`` of bank 2's engine without its restart (top 110). It can keep one read across a
+  restart. A start comes only when all six engines are done, so no read is in flight, and a reset
+  of two cycles or more clears it before the fail or done registers take it.
+- Restore index of set 1, segment 2 (bank 20). The stuck bit reads index 0 as 2, so restore step 0
+  loads segment 2 with the word at 4c, and step 2 loads the right word two cycles later. Nothing
+  reads the set in between, because its first deposit comes three cycles after step 3 and no
+  drain lands on a set while it is restored. The note above took this mutant for step 3 and words
+  that differ between segments 2 and 3. A trace of the bank's restore under the mutant shows the
+  load at step 0.
+
+Coverage reads 99.8% of lines and 99.1% of branches at the top (99.4% and 98.9% on 13fc037) and
+99.5% and 98.5% in the bank (98.4% and 97.8%). The cells of bank 3's SRAM 0 cover the fail capture
+of SRAM 0 in ``esu_mbist``. The twelve runs take 4.1 s at the top and 4.0 s for the bank, as
+sign-off measures them (4.5 s and 3.7 s on 13fc037, and the figure moved by up to 0.7 s between
+our runs). The throughput and latency figures are unchanged. This bench has not been
+through gate-level simulation.
+
 Not run
 -------
 
