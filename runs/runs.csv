@@ -50,3 +50,5 @@ esu_bank,route,,,,0,2,,4a22074 (trial B1 on D1's placement: bank tree of SLVT bu
 esu_bank,cts,0.0300,,0.0200,,,,4678f74 (trial with one pin buffer; latest sink 171.6 ps at SS at the tree, skew 26.4, hold buffers 3367; placement estimates; not routed)
 elorn_esu,cts,0.0000,,,,,,01f4003 (trial T1 on B1's views: SLVT trunk and padding stage at the tap; flat at the tree with the pin-buffered bank 412.0 to 546.2 ps at SS, skew 134.2; placement estimates; not routed)
 esu_bank,finish,0.0253,,0.0111,0,0,4354,c823150 (trial B4 on D1's placement: new bank tree, pin buffer at the loads' middle, no spacing rule on the pin's net; 0 markers; sign-off SIGNOFF PASS 29)
+esu_bank,finish,0.0253,,0.0111,0,0,4354,13fc037 (run D2, clean rebuild; 5_2_route byte-identical to B4; ECO nothing to repair; sign-off SIGNOFF PASS 29)
+elorn_esu,cts,0.0055,,0.0445,,,,13fc037 (run D2 at the tree; flat func with placement estimates and the routed bank: insertion 465.6 to 542.7 ps at SS, skew 77.1 SS / 70.0 TT)
