@@ -46,10 +46,16 @@ top sign-off gives **SIGNOFF FAIL** on `record` alone (29 passed, DRC, LVS and l
 the scan exception moves three recorded figures by design (top setup now +16.3 ps at SS). Once they
 were recorded, the top's sign-off on the same files gives **SIGNOFF PASS** (30 passed), so D1 is a
 clean rebuild signed off at both levels (`--release` not run). D1's flat setup and hold close in every mode, and every own check passes except flat
-insertion and skew. The flow at the head of main goes further than D1: the
-bank's clock tree, the top's trunk buffers and the trunk's padding changed after it (8d23c86 to
-c0b80e9), and at the tree stage they take flat insertion at SS from 759.6 ps to 546.2 ps on the
-flow's estimates (runs/closure.rst, section Clean rebuild D1). No routed run has that flow yet.
+insertion and skew. Run D2 is the clean rebuild of the flow at
+13fc037 (bank tree of SLVT buffers with the gates on the pin, SLVT trunk, padding fix), `make signoff`
+from an empty build folder started at 17:36. Its bank is byte-identical to trial B4's up to routing
+and gives **SIGNOFF PASS** (29 passed; setup +25.3 ps, hold +11.1 ps, 20.34 mW), also under
+`signoff run --release`. Its top, timed flat at the tree stage on placement estimates, reads
+insertion 465.6 to 542.7 ps and skew 77.1 ps at SS (limits 600 and 100). After routing, column 0's
+tap came 38.6 and 47.8 ps late against the other taps (its padding wire couples to the trunk's own
+wire on M6); the ECO step trimmed the others by five stages and both ECO rounds repaired timing
+(runs/closure.rst, section Clean rebuild D2). The top's layout, sign-off and own checks were still
+running when this was written.
 
 ## RTL freeze
 
