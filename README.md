@@ -10,52 +10,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top level, run C5 (flow/scripts/routed_picture.tcl on its 6_final.odb)](runs/elorn_esu_routed.png)
+![routed top level, run D2 (flow/scripts/routed_picture.tcl on its 6_final.odb)](runs/elorn_esu_routed.png)
 
-Both levels are **signed off** by the project's sign-off command on run C5: `esu_bank` gives
-**SIGNOFF PASS** (29 passed) and `elorn_esu` gives **SIGNOFF PASS**, each also under
-`signoff run --release`. The project's own flat timing still misses (below), so release 1.0 is
-the signed-off block with those misses listed, not a block that meets every target.
+Release 1.0 (commit e6c4b50, run C5) is signed off at both levels: `esu_bank` and `elorn_esu` give
+**SIGNOFF PASS**, each also under `signoff run --release`. Its own flat timing misses clock
+insertion (754.0 ps at SS against 600) and skew (127.1 ps against 100), listed below; release 1.0 is
+the signed-off block with those misses, not a block that meets every target.
 
-Run C5 is the clean rebuild C4 (`make signoff` from an empty build folder, started at b5bdaee)
-carried on by `make signoff` at e6c4b50 in the same clone, on a copy of C4's build folder: only the
-stages whose inputs changed were redone. C4's bank and its top up to the ECO step are unchanged in
-C5 (bank `6_final.odb` and views equal, top `5_4_eco.odb` equal), and C4's layout up to detailed
-routing is byte-identical to trial C3's. C5 adds the second ECO round, which put the one driver that
-C4 left over the slew limit (323.2 ps) at LVT, with no routing, and the finish stage after it
-(runs/closure.rst, sections Clean rebuild C4 and Second ECO round and run C5). The release runs and
-the figures below come from C5 unless another run is named.
+Run D2 is the latest clean rebuild: `make signoff` from an empty build folder at 13fc037, with the
+bank tree of SLVT buffers behind one pin buffer, the SLVT trunk and the trunk's padding fix. Its bank
+gives **SIGNOFF PASS** (29 passed, setup +25.3 ps, hold +11.1 ps, 20.34 mW), also under `signoff run
+--release`. Its top gives **SIGNOFF FAIL** on one item class: `clocks` fails `port_skew` for one
+port register (`g_column[2].u_align_column/port_chunk[38]`, behind `scan_out[14]`, 64.0 ps from the
+port registers' mean at SS against 47.2), while every other check, setup and hold (slack 60 of 60),
+DRC and LVS included, passes. So D2 is not signed off at the top. Flat over both levels, D2's clock
+insertion meets 600 ps for the first time (435.4 to 582.5 ps at SS), but skew is 147.1 ps at SS and
+flat setup misses by -22.8 ps on input paths into the west column: routing moved the trunk's strings
+against their estimate (the west string about 38 ps early, column 0's padding wire late by coupling
+to the trunk's own wire), and the ECO step's trim balances only the bank taps. Records:
+runs/closure.rst, section Clean rebuild D2.
 
-Run C6 (flow of 5c6c8fc) carries C5 on with a second ECO round that gives flat timing its margins:
-10 ps more hold on the input ports, 10 ps of setup by threshold swaps, and, since every routing in
-place on the routed top stopped at DRT-1231, a route of all nets from their guides with threshold
-swaps after it. On C6, flat hold passes in every mode (+5.4 ps func, +7.2 shift, +4.6 capture at
-FF) and flat setup misses by -3.5 ps at SS on one endpoint (runs/closure.rst, section Flat margins
-in the second ECO round: run C6). On C6 both levels give SIGNOFF PASS (bank 29 passed, top 30
-passed; top setup +2.8 ps at SS, hold +10.8 ps at FF and +7.2 ps in shift and capture), with
-`make signoff`'s steps after the layout run by hand, once again after a first top sign-off that
-failed `levels` and `record` because C5's bank sign-off had been copied in for a bank GDS that C6
-wrote again. `signoff run --release` has not been run on C6, so release 1.0 stays C5's.
-
-The machine was replaced before the next session, and no build folder survived it. Run D1 is a
-clean rebuild from an empty folder at 247fecc (the flow of C6 with the scan exception and the GDS
-dates below). Its bank is byte-identical to B10's, C1's, C2's and C4's up to routing and gives
-**SIGNOFF PASS** (29 passed) on its own GDS. Its top went through both ECO rounds with C6's
-figures (setup +2.8 ps, hold +8.9 ps, test-mode hold +7.2 ps on the rounds' own extraction). Its
-top sign-off gives **SIGNOFF FAIL** on `record` alone (29 passed, DRC, LVS and levels among them):
-the scan exception moves three recorded figures by design (top setup now +16.3 ps at SS). Once they
-were recorded, the top's sign-off on the same files gives **SIGNOFF PASS** (30 passed), so D1 is a
-clean rebuild signed off at both levels (`--release` not run). D1's flat setup and hold close in every mode, and every own check passes except flat
-insertion and skew. Run D2 is the clean rebuild of the flow at
-13fc037 (bank tree of SLVT buffers with the gates on the pin, SLVT trunk, padding fix), `make signoff`
-from an empty build folder started at 17:36. Its bank is byte-identical to trial B4's up to routing
-and gives **SIGNOFF PASS** (29 passed; setup +25.3 ps, hold +11.1 ps, 20.34 mW), also under
-`signoff run --release`. Its top, timed flat at the tree stage on placement estimates, reads
-insertion 465.6 to 542.7 ps and skew 77.1 ps at SS (limits 600 and 100). After routing, column 0's
-tap came 38.6 and 47.8 ps late against the other taps (its padding wire couples to the trunk's own
-wire on M6); the ECO step trimmed the others by five stages and both ECO rounds repaired timing
-(runs/closure.rst, section Clean rebuild D2). The top's layout, sign-off and own checks were still
-running when this was written.
+Run D1 (247fecc, the older clock) is the previous clean rebuild: SIGNOFF PASS at both levels, and
+every own check passes except flat insertion (754.3 ps) and skew (128.7 ps) (section Clean rebuild
+D1). C4, C5 and C6 are recorded in the sections of their names.
 
 ## RTL freeze
 
@@ -132,6 +109,21 @@ Closed:
 Open, with the figure and the cause (rows in [signoff/pending](signoff/pending) for the project's
 own checks):
 
+- D2's top: `clocks` fails `port_skew` on one port register (`port_chunk[38]` of column 2's
+  aligners, behind `scan_out[14]`: 64.0 ps from the port registers' mean at SS, 52.7 at TT, 48.3 at
+  FF, against 47.2), so the top of D2 is SIGNOFF FAIL; the cause is the skew between the top's
+  register groups (next item);
+- flat clock skew on D2: 147.1 ps at SS, 121.3 TT, 111.3 FF (limit 100). Insertion meets 600 ps
+  (435.4 to 582.5 ps at SS). The west register group arrives 50 to 70 ps before the banks after
+  routing, though at the tree it lay within the banks' spread: the west string's M5 wires route faster than
+  the estimate, column 0's padding wire runs beside the trunk's own M6 wire and couples to it
+  (15.2 of 28.9 fF), and the ECO step's trim balances the bank taps only. Fix for the next run:
+  trim the top's groups on the extraction too, and keep the padding off the trunk's track;
+- flat setup on D2: -22.8 ps at SS in func and mbist on 66 endpoints, the worst from the input
+  `res_ready` into the west column's result queue, whose clock is early (previous item); flat hold
+  closes in every mode (+4.7 ps at FF);
+- `signoff run --release` was not run on D2's top: it does not fit beside the plain top sign-off in
+  the machine's memory, nor after it in the session;
 - flat setup -2.4 ps at SS on one endpoint on C5, the half-cycle scan path from bank 4's closing
   lockup latch to the transport's `second_lanes[53]` SI. The top's sign-off, timing the bank by its
   model, passes it. On C6 that path passes and another misses by -3.5 ps, from bank 2's closing
@@ -147,26 +139,12 @@ own checks):
 - every routing in place on the routed top stops at DRT-1231 at a flop pin that no changed net
   reaches (C5 twice, C6 twice, and the bank once in a test), so the second ECO round now routes all
   nets from their guides (83 minutes at the top);
-- clock insertion 626.9 to 754.0 ps at SS against 600 (every sink misses: the trunk takes about
-  300 ps and the bank's tree about 235 ps); skew 127.1 ps at SS against 100 over all sinks, 67.6
-  ps over the rising-edge sinks, the rest being the lockup latches' falling edge. The flow at the
-  head of main (bank tree of SLVT buffers with the gates on the pin, SLVT trunk, padding fix) reads
-  546.2 ps at SS at the tree stage on placement estimates (trial T1), and skew 134.2 ps there,
-  because the balance took a bank view that lacked the pin buffer. It has not been routed. The
-  new bank tree left two M5 spacing markers at the clock pin in three routed trials (B1 to B3);
-  with the tree's spacing rule dropped from the pin's net, trial B4 routed the bank clean, with
-  setup +29.7 ps and hold +11.1 ps on extraction (D1 +9.0 and +16.7), and that bank gives
-  SIGNOFF PASS (29 passed; setup +25.3 ps, hold +11.1 ps, 20.34 mW); no top is built on it yet;
 - top timing closes only by the ECO step's repair, with little margin (+1.2 ps setup, +0.4 ps
   hold);
-- one scan hop of 35.3 um (chain 10);
-- column 0's tap driver stood one padding pitch from its tap (135 um of wire, about 50 ps at SS),
-  from a parity slip in `clock_trunk.tcl`, in every run up to D1; fixed in the flow at c0b80e9, not
-  yet in a routed run;
+- one scan hop of 35.3 um in chain 10 up to D1, 33.0 um in D2 (the stitch plans 23.3 um at most;
+  placement moves the flops afterwards);
 - wide trunk wires were studied and not adopted: the platform's extraction rules hold one width a
   layer, so no figure that rests on them can show a gain;
-- the head of main has not been through `make signoff`: D1 (247fecc) is the last full flow started,
-  and it had not finished when this was written;
 - `make signoff` on C5 did not finish clean: its plain top sign-off was killed by the kernel's
   out-of-memory killer while the top's release run ran beside it, and `ir-scaling` then failed for
   want of its report. The re-run by hand had not finished when this was written;
