@@ -52,3 +52,4 @@ elorn_esu,cts,0.0000,,,,,,01f4003 (trial T1 on B1's views: SLVT trunk and paddin
 esu_bank,finish,0.0253,,0.0111,0,0,4354,c823150 (trial B4 on D1's placement: new bank tree, pin buffer at the loads' middle, no spacing rule on the pin's net; 0 markers; sign-off SIGNOFF PASS 29)
 esu_bank,finish,0.0253,,0.0111,0,0,4354,13fc037 (run D2, clean rebuild; 5_2_route byte-identical to B4; ECO nothing to repair; sign-off SIGNOFF PASS 29)
 elorn_esu,cts,0.0055,,0.0445,,,,13fc037 (run D2 at the tree; flat func with placement estimates and the routed bank: insertion 465.6 to 542.7 ps at SS, skew 77.1 SS / 70.0 TT)
+elorn_esu,finish,0.0080,,0.0047,0,0,9285,13fc037 (run D2, clean rebuild with the new bank tree and SLVT trunk; both ECO rounds routed all nets from the guides; sign-off SIGNOFF FAIL on clocks (port_skew, one port register, 64.0 ps against 47.2); flat insertion 435.4 to 582.5 ps SS, skew 147.1, flat setup -22.8)
