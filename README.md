@@ -81,6 +81,27 @@ C2's and C4's.
 | scan hops | 30 um except across a lockup latch | bank 28.8 um; top 1 hop over, 35.3 um (C2: 65, longest 290.3 um) | same |
 | scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C5 |
 
+Run D2 (clean rebuild at 13fc037, the clock flow after release 1.0) reads, from its sign-off runs
+and own checks:
+
+| target | specification | D2 | source |
+|---|---|---|---|
+| bank setup / hold | 0 ps | +25.3 ps (SS) / +11.1 ps (FF) | sign-off D2, also `--release` |
+| top setup / hold | 0 ps | +8.0 ps / +4.7 ps | sign-off D2 |
+| port register skew at the top | 47.2 ps | 64.0 ps SS on one of 719 port registers (`port_chunk[38]`, column 2) | sign-off D2, `clocks` |
+| flat setup / hold | 0 ps | -22.8 ps SS (func, mbist; input `res_ready`) / +4.7 ps FF, all modes | `scripts/flat_timing.py`, D2 |
+| clock insertion, flat | at most 600 ps | 435.4 to 582.5 ps SS, 354.7 to 476.0 TT, 311.1 to 422.4 FF | same |
+| clock skew, flat | at most 100 ps | 147.1 ps SS, 121.3 TT, 111.3 FF | same |
+| clock-pin slew | 60 ps at TT | 46.0 ps | same |
+| power at the workload | | bank 20.34 mW, top 162.98 mW | sign-off D2 |
+| IR drop (estimate) | bank 0.6%, top 1.8%, stacked 3% at 1.25 times | bank 0.24%, top 1.57% / 1.53%; stacked 2.26% / 2.21% | sign-off D2, `scripts/ir_scaling.py` |
+| SLVT share | at most 28% | bank 19.7%, top 0.1%, flat 14.4% of cells | `scripts/check_physical.py`, D2 |
+| hold buffers | fewer, by cause | bank 3,372; top 10,490 (input 2,786, scan 6,383, internal 1,321) | `scripts/hold_buffers.py`, D2 |
+| utilization after routing | | bank 51.0%, top 68.5% with banks | `scripts/outline.py`, D2 |
+| scan hops | 30 um except across a lockup latch | top 1 hop over, 33.0 um (chain 10) | `scripts/scan_chains.py`, D2 |
+| scan flush and BIST on final netlists | pass | pass (all chains, good memories and the stuck cell) | `scripts/gate_sim.py`, D2 |
+| hand-off | all views read back | 47 of 47 checks pass | `make handoff`, D2 |
+
 ## Status
 
 Closed:
