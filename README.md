@@ -109,6 +109,12 @@ Closed:
 - both levels signed off: SIGNOFF PASS for `esu_bank` and `elorn_esu` on run C5, each also under
   `signoff run --release`;
 - the locked outline and sizes, held by `scripts/check_floorplan.py`;
+- three surviving mutants answered by the bench (several stuck SRAM cells in `test=bistfault`, park
+  and restore contexts in `test=contexts`): the top's draw 28 of 30 and 18 of 20 (was 26 and 17),
+  the bank's 29 of 30 and 20 of 20; the five survivors left change no output that the
+  specification lets a test see (runs/function_runs.rst); the new bench passes gate-level
+  simulation on D2's synthesized and final netlists at both levels (signoff run --only gatesim in a
+  clone of 8ecb38a on D2's build folder; D2's own sign-off ran the bench of 13fc037);
 - the ring budget (design review T1) and the clock plan's review (rows K1 to K10);
 - top setup and hold in every mode and corner in sign-off, after the ECO step (C5: setup +1.2 ps
   at SS, hold +1.9 ps at FF, +0.4 ps in shift and capture);
@@ -184,6 +190,9 @@ layout. Check out e6c4b50 to rebuild release 1.0. `signoff run --release` on C5 
 levels (runs/closure.rst, section Second ECO round and run C5). It is released with the open items
 above.
 
+There is no later release. The head of main builds run D2's layout (its flow files are those of
+13fc037), whose top fails `clocks` on one port register, so it is not released.
+
 ## Running it
 
 The test command, which CI runs through `.ci/run`, is
@@ -194,10 +203,9 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed in 29 minutes on a clean clone of 5dd020f with an empty
-HOME, on 15 cores shared with two flow runs (its lock comparison was not applicable in that
-folder; it had passed on 8eac0b2 in 27 minutes). Later commits are records and two changes to
-the bank's tree hook (`post_cts.tcl`), which CI does not reach.
+`scripts/check_floorplan.py`. It passed in 22.5 minutes on a clean clone of 04c5b84 with an
+empty HOME (and on 13fc037 in 27 minutes), on 15 cores shared with a flow run; its lock comparison
+was not applicable in that folder. Later commits are records and the routed picture.
 
     make signoff
 
