@@ -168,11 +168,13 @@ Coverage reads 99.8% of lines and 99.1% of branches at the top (99.4% and 98.9% 
 99.5% and 98.5% in the bank (98.4% and 97.8%). The cells of bank 3's SRAM 0 cover the fail capture
 of SRAM 0 in ``esu_mbist``. The twelve runs take 4.1 s at the top and 4.0 s for the bank, as
 sign-off measures them (4.5 s and 3.7 s on 13fc037, and the figure moved by up to 0.7 s between
-our runs). The throughput and latency figures are unchanged. This bench has not been
-through gate-level simulation.
+our runs). The throughput and latency figures are unchanged. Sign-off's gate-level simulation
+runs this bench on run D2's synthesized and final netlists and passes at both levels (24 of 24
+items each; runs/closure.rst, section Clean rebuild D2).
 
 Not run
 -------
 
-Gate-level simulation was run once, on an early synthesized netlist from before the fix of the
-negative elements, and failed as that RTL did. It has not been run on the current netlists.
+Gate-level simulation was once run only on an early synthesized netlist from before the fix of the
+negative elements, where it failed as that RTL did. Since then sign-off's ``gatesim`` runs the bench
+on every level's synthesized and final netlists.
