@@ -203,9 +203,9 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed in 22.5 minutes on a clean clone of 04c5b84 with an
-empty HOME (and on 13fc037 in 27 minutes), on 15 cores shared with a flow run; its lock comparison
-was not applicable in that folder. Later commits are records and the routed picture.
+`scripts/check_floorplan.py`. It passed on a clean clone of 1fa4c20 with an empty HOME in 20.5
+minutes (on 04c5b84 in 22.5 minutes, on 13fc037 in 27, on 15 cores shared with flow runs); its lock
+comparison was not applicable in that folder. Later commits are records.
 
     make signoff
 
