@@ -270,11 +270,161 @@ proc eco_trunk_trim {} {
     return $changed
 }
 
+# REGISTER GROUP TRIM
+# The top's register groups hang on the west and column taps by strings that end on the nets
+# clk_group_* (clock_trunk.tcl), balanced at the tree to the mean bank pin plus the bank view's
+# max_clock_tree_path. The trim above moves only the bank taps, and on run D2 the west group's
+# padding on M5 also routed faster than its estimate: routed, the west group clocked 72.1 ps and
+# column 0's group 13.1 ps before that target at SS, which gave a flat skew of 147.1 ps and left one
+# port register of column 2 64 ps from the port registers' mean (runs/closure.rst, "Register
+# groups"). So each group's mean arrival is compared with the same target on the extraction, and an
+# early group gets stages of its last string buffer's type ahead of its tree, as many as the
+# measured delay of a stage asks for, and one fewer where that leaves the group nearer. The TAP's string is left alone, since its registers take clk only in test
+# mode. Returns the nets whose pins changed, with those of the trim above.
+proc eco_bank_insertion {} {
+    foreach library $::env(ECO_SLOW_LIBS) {
+        if {![string match */esu_bank_slow.lib $library]} continue
+        set handle [open $library]
+        set view [read $handle]
+        close $handle
+        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> insertion]} {
+            return $insertion
+        }
+        error "eco: no max_clock_tree_path in $library"
+    }
+    error "eco: no bank view among the slow libraries"
+}
+
+# Register clock pins below a net, through the tree's buffers and clock gates
+proc eco_group_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks "[$inst getName]/CLK"
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc eco_group_miss {sinks insertion} {
+    set block [ord::get_db_block]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "esu_bank"} {
+            lappend banks [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        }
+    }
+    set arrivals [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    return [expr {$mean - [tcl::mathop::+ {*}$banks] / double([llength $banks]) - $insertion}]
+}
+
+proc eco_groups {} {
+    set groups {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[string match clk_group_* $name] && $name ne "clk_group_tap"} {
+            lappend groups $name
+        }
+    }
+    return [lsort $groups]
+}
+
+proc eco_groups_early {} {
+    set groups [eco_groups]
+    if {![llength $groups]} {
+        return 0
+    }
+    set insertion [eco_bank_insertion]
+    set block [ord::get_db_block]
+    foreach group $groups {
+        if {[eco_group_miss [eco_group_sinks [$block findNet $group]] $insertion] < -8.0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc eco_group_trim {changed} {
+    set block [ord::get_db_block]
+    set groups [eco_groups]
+    if {![llength $groups]} {
+        return $changed
+    }
+    set insertion [eco_bank_insertion]
+    foreach group $groups {
+        set sinks [eco_group_sinks [$block findNet $group]]
+        if {![llength $sinks]} {
+            error "eco: no registers below $group"
+        }
+        set miss [eco_group_miss $sinks $insertion]
+        puts [format "eco: group %s, %d registers, %+.1f ps from the bank registers at SS" $group [llength $sinks] $miss]
+        if {$miss > -8.0} continue
+
+        set trial [lsort -unique [concat $changed $group]]
+        set stages [list [eco_add_stage $group]]
+        eco_retime $trial
+        set after [eco_group_miss $sinks $insertion]
+        set per_stage [expr {$after - $miss}]
+        if {$per_stage < 2.0} {
+            puts [format "eco: group %s, a stage moved it by %.1f ps, so none" $group $per_stage]
+            eco_remove_stage [lindex $stages end]
+            eco_retime $changed
+            continue
+        }
+        # The first stage only unloads the string's last buffer, so a whole stage is measured on
+        # the second (on D2's west group 8.7 ps and then 13.9 ps at SS)
+        for {set round 0} {$round < 4 && $after < -0.5 * $per_stage} {incr round} {
+            set count [expr {$round == 0 ? 1 : max(1, round(-$after / $per_stage))}]
+            for {set index 0} {$index < $count} {incr index} {
+                lappend stages [eco_add_stage $group]
+            }
+            eco_retime $trial
+            set next [eco_group_miss $sinks $insertion]
+            set per_stage [expr {max(2.0, ($next - $after) / double($count))}]
+            set after $next
+        }
+        if {$after > 0.5 * $per_stage && [llength $stages] > 1} {
+            eco_remove_stage [lindex $stages end]
+            eco_retime $trial
+            set fewer [eco_group_miss $sinks $insertion]
+            if {abs($fewer) < abs($after)} {
+                set stages [lrange $stages 0 end-1]
+                set after $fewer
+            } else {
+                lset stages end [eco_add_stage $group]
+                eco_retime $trial
+                set after [eco_group_miss $sinks $insertion]
+            }
+        }
+        set changed $trial
+        puts [format "eco: group %s +%d stages (%.1f ps each), %+.1f ps from the bank registers, setup %.1f ps" \
+            $group [llength $stages] $per_stage $after [eco_setup]]
+    }
+    return $changed
+}
+
 # Extraction re-encodes every signal wire and drops the router's patch shapes: written after it, the
 # clean rebuild's bank read 15,190 M2 minimum-area and 3,040 M3 corner-spacing misses in sign-off.
 # With nothing to repair the input is copied, and after a repair the database is written before
 # the closing extraction.
-if {![eco_status before]} {
+# A top whose register groups stand early is trimmed and routed again even with no other miss
+if {![eco_status before] && ![eco_groups_early]} {
     puts "eco: nothing to repair, the database is copied unchanged"
     file copy -force $::env(ECO_ODB_IN) $::env(ECO_ODB_OUT)
     exit 0
@@ -307,7 +457,7 @@ if {[catch {
     # (EST-0027); with the global route's estimate the trial on C2 stopped at RSZ-0074 on an
     # untouched net.
     set_wire_rc -clock -layer M5
-    set trimmed [eco_trunk_trim]
+    set trimmed [eco_group_trim [eco_trunk_trim]]
     global_route -allow_congestion
     global_route -start_incremental
     eco_retime $trimmed
