@@ -7,7 +7,8 @@ both documents through the design step by step, recomputed its budgets and
 reported only faults that they could show with a failing case. Rows R1 to R13
 come from the first review and rows S1 and S2 from a second review of the
 fixed plan. Row C1 is the review of a later change to the arbitration. Row T1 is a fault
-found in the constraints after the first full pass, and rows K1 to K10 come
+found in the constraints after the first full pass, row K11 one found on a routed
+rebuild, and rows K1 to K10 come
 from an independent review of the new clock plan, made from the requirements
 and the plan alone, with stage delays timed against the kit's libraries. The
 reviewers also recomputed and found sound the number format ranges, the SRAM
@@ -237,3 +238,8 @@ their ``test`` argument.
      - The ring budget's 20 ps of pin skew did not match the clock budget's terms between columns, and the wrap is not the worst OCV case.
      - The ring budget names the hop between columns as the worst case, with its own OCV, and the wrap's margin.
      - flat setup at SS on every hop
+   * - K11
+     - medium
+     - The trunk's strings are balanced on the placement estimate, which prices every clock wire as M5 and has no coupling. Routed, the west group's string arrived 72 ps before the bank registers at SS and column 0's tap came late by coupling to the trunk's own wire (run D2: flat skew 147.1 ps, one port register 64 ps from the mean).
+     - The ECO step compares the bank taps with each other and the top's register groups with the bank registers on the extraction, and adds stages where they are early.
+     - flat skew at SS, TT and FF and the top's port_skew on the routed top (run D3: 85.9 ps at SS, 19.4 ps)

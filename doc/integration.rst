@@ -10,18 +10,18 @@ budgets count from the mean arrival of clk at the block's registers. The ports,
 the registers and the TAP are specified in *elorn-esu ports and registers*.
 These notes add what the integrator of the vector core needs besides.
 
-The block is signed off, and this is release 1.0. Both levels give SIGNOFF
-PASS on run C5, also under ``signoff run --release``: 29 checks pass at the
-bank and 30 at the top. Run C5 carries the clean rebuild C4 on with a second
-ECO round, which put at LVT the one driver that C4 left over the slew limit,
-and changes nothing else in the layout (*Closure pass: runs B10 and A6*,
-sections Clean rebuild C4 and Second ECO round and run C5). The figures below
-are those of C4 and its hand-off build, unless another run is named. C5's
-hand-off build, flat timing, model comparison, scan chain files and
-gate-level runs give the same figures, file for file, so they stand for C5
-too. Flat over both levels the block still misses the clock insertion and skew
-at SS and a few paths by a few picoseconds (section Signed off and open). The
-hand-off build passes its 47 checks on C5.
+The block is signed off, and this is release 1.1. Both levels give SIGNOFF
+PASS on run D3 under ``signoff run --release``: 29 checks pass at the bank and
+30 at the top, and every one of the project's own checks passes, flat timing
+over both levels included. Run D3 is D2's clean rebuild carried on in its build
+folder with the top's ECO rounds redone, which now balance the top's register
+groups against the banks on the extraction (*Closure pass: runs B10 and A6*,
+section Run D3). The sections Model accuracy, Clock and Signed off and open
+give D3's figures. The other sections give those of run C4 (release 1.0) where
+they name it, and were not read again on D3. D3's dies and chain lengths are
+C4's (``scripts/outline.py`` and ``scripts/scan_chains.py`` on D3), and its
+hand-off build passes its 47 checks.
+Release 1.0 is run C5 at commit e6c4b50.
 
 
 Views
@@ -121,12 +121,12 @@ Model accuracy
 with their parasitics, each bank instance with the bank's SPEF
 (``scripts/handoff_compare.py``). Both sides leave out derates and
 uncertainty, as the models do, and the clock-to-output arcs are taken at the
-4 fF load of the constraints. In the hand-off build on C4, every input except
+4 fF load of the constraints. In the hand-off build on D3, every input except
 ``scan_in`` agrees with flat timing to within 0.1 ps at every corner, because
 each of them goes to a register of the top. The clock-to-output arcs are
 optimistic:
 
-.. list-table:: Model against flat timing in the hand-off build on C4
+.. list-table:: Model against flat timing in the hand-off build on D3
    :header-rows: 1
    :widths: 14 18 28 40
 
@@ -136,20 +136,20 @@ optimistic:
      - largest difference
    * - SS
      - 114
-     - -91.3 to -0.6 ps, mean -11.2
+     - -74.0 to -0.7 ps, mean -10.2
      - ``scan_out[18]``
    * - TT
      - 114
-     - -58.6 to -0.5 ps, mean -7.5
+     - -51.0 to -0.5 ps, mean -7.0
      - ``scan_out[18]``
    * - FF
      - 114
-     - -41.2 to -0.4 ps, mean -5.5
+     - -39.4 to -0.4 ps, mean -5.2
      - ``scan_out[18]``
 
-The largest differences are on the 24 ``scan_out`` arcs. Over the other 90
-outputs the difference reaches -25.2 ps at SS (``res_data[56]``), -16.0 ps at
-TT and -11.0 ps at FF (``op_ready``). ``write_timing_model`` evaluates the
+The largest differences are on the 24 ``scan_out`` arcs (on C4 the other 90
+outputs reached -25.2 ps at SS, ``res_data[56]``, -16.0 ps at TT and -11.0 ps
+at FF, ``op_ready``; this split was not read again on D3). ``write_timing_model`` evaluates the
 driver of each output at the external load alone and drops the delay of the
 wire after it inside the block. Until that is fixed, add these differences to
 the model's output arcs, or time the core from the netlist and SPEF.
@@ -157,8 +157,8 @@ the model's output arcs, or time the core from the netlist and SPEF.
 Each ``scan_in`` port runs through its input buffer straight into its bank's
 chain, and the model times that path with the bank's own arcs and the SDC's
 bound of one shift period, so its setup and hold arcs do not match flat
-timing. In C4 the difference reaches -184.6 ps of setup and +141.9 ps of hold
-at SS on ``scan_in[10]``, and it has not been traced further. The scan inputs
+timing. On D3 the difference reaches -157.9 ps of setup and +121.3 ps of hold
+at SS on ``scan_in[11]``, and it has not been traced further. The scan inputs
 should therefore be timed from the netlist in the shift mode. The models' clock
 tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``) were not
 checked, and the flat insertion in section Clock should be used instead.
@@ -177,40 +177,36 @@ Most of clk's loads sit in the banks, far from the pin, so the top's clock is a
 trunk built by the flow's own script (``flow/scripts/clock_trunk.tcl``) and not
 by the tree builder:
 
-- A string of LVT BUFx24 buffers runs from the pin up the west column to the
-  spine's centre line and east along it, one buffer about every 130 um. In C4
-  it has five buffers 135 um apart.
+- A string of SLVT BUFx24 buffers runs from the pin up the west column to the
+  spine's centre line and east along it, one buffer about every 130 um.
 - Taps leave the trunk at the west column and at the middle of each bank
   column. An early tap is padded with stages of the same wire, so that every
   tap is as many stages from the pin as the last one.
 - Each bank's clock pin hangs on its column's tap through a string of its own.
-- The top's registers of each region (the west column and the three bank
-  columns) hang on their tap through a delay string, and the tree builder
-  grows a tree only below that string.
+- The top's registers of each region (the west column and the bank columns)
+  hang on their tap through a delay string, and the tree builder grows a tree
+  only below that string.
 - In test mode the TAP's registers take clk through the clock mux, from a
   branch balanced like a register group, so they are clocked with the
   registers around them.
 
 After the tree the flow brings the six bank pins to the latest of them, and
-then every register group to the common arrival of the banks' registers. Run
-A6 balanced each group only to its own column's banks, while its bank pins
-spread from 346 to 411 ps at SS. Column 0's registers were then clocked 60 to
-80 ps after column 2's, which caused A6's setup miss of 38.8 ps at SS. The
-common target costs insertion, because every bank now waits for the latest. In
-C4 even the earliest register sees clk 626.9 ps after the pin at SS, so with
-this trunk the insertion stays over the specification's 600 ps.
+then every register group to the common arrival of the banks' registers. The
+estimate that these balances use prices every clock wire as M5, so the ECO
+step on the routed top repeats both on the extraction: in D3 it added stages
+at the taps of columns 1 and 2 and at the west and column 0 register groups
+(*Closure pass*, section Run D3).
 
 The insertion from the clk pin to every register of the top and of the six
 banks, timed flat over both levels with derates (``scripts/flat_timing.py``
-on C4), is given below. The specification allows at most 600 ps of insertion
-and 100 ps of skew (*elorn-esu specification*, section Clocks), so C4 misses
-both at SS and meets both at TT and FF. The latest sinks at every corner are
-the banks' 24 lockup latches, whose clock pins are timed on the falling edge
-of clk. The rising-edge sinks alone span 67.6 ps at SS, 65.9 ps at TT and
-68.1 ps at FF. At SS banks 1 and 4, which hang on column 1's tap, arrive
-latest.
+on D3), is given below. The specification allows at most 600 ps of insertion
+and 100 ps of skew (*elorn-esu specification*, section Clocks), and D3 meets
+both at every corner. The latest sinks at every corner are the banks' 24
+lockup latches, whose clock pins are timed on the falling edge of clk. At SS
+banks 2 and 3 (column 2) and bank 4 arrive latest, and banks 0, 1 and 5
+earliest.
 
-.. list-table:: Flat clk arrival in run C4 (ps)
+.. list-table:: Flat clk arrival in run D3 (ps)
    :header-rows: 1
 
    * - corner
@@ -220,29 +216,30 @@ latest.
      - top registers, mean
      - bank registers, mean
    * - SS
-     - 626.9
-     - 754.0
-     - 127.1
-     - 648.9
-     - 640.6 to 667.1
+     - 492.5
+     - 578.4
+     - 85.9
+     - 523.7
+     - 506.2 to 523.5
    * - TT
-     - 503.2
-     - 585.6
-     - 82.4
-     - 529.3
-     - 512.5 to 526.4
+     - 402.4
+     - 472.1
+     - 69.7
+     - 428.0
+     - 413.5 to 431.3
    * - FF
-     - 427.5
-     - 506.4
-     - 78.9
-     - 458.4
-     - 437.8 to 454.4
+     - 356.0
+     - 418.7
+     - 62.7
+     - 376.8
+     - 366.1 to 384.1
 
-In the same run tck reaches its 69 sinks in 307.5 to 340.5 ps at SS, 235.3 to
-265.1 ps at TT and 193.9 to 221.0 ps at FF, and the worst slew at a clk
-register pin is 35.9 ps at TT against a limit of 60 ps. The constraints give
+In the same run tck reaches its 69 sinks in 313.7 to 346.5 ps at SS, 240.8 to
+270.9 ps at TT and 198.9 to 226.5 ps at FF, and the worst slew at a clk
+register pin is 45.7 ps at TT against a limit of 60 ps. The constraints give
 both clocks 30 ps of setup and 8 ps of hold uncertainty and derate cells and
-nets by 5% either way.
+nets by 5% either way. Release 1.0 (run C4's layout) had 626.9 to 754.0 ps and
+127.1 ps of skew at SS.
 
 
 Pins and budgets
@@ -568,12 +565,11 @@ and the other eleven macros still read good.
 Signed off and open
 -------------------
 
-Both levels sign off. ``esu_bank`` gives SIGNOFF PASS in C5 with 29 checks
-passing, and its routed layout is the same as B10's and C4's. ``elorn_esu``
-gives SIGNOFF PASS in C5 with 30 checks passing, levels included. Both verdicts
-hold under ``signoff run --release``. The project's flat checks over both
-levels still miss the clock insertion, the skew and a few paths, and these
-are released as open items.
+Both levels sign off. ``esu_bank`` gives SIGNOFF PASS in D3 with 29 checks
+passing, and its routed layout is the same as D2's. ``elorn_esu`` gives
+SIGNOFF PASS in D3 with 30 checks passing, levels included. Both verdicts are
+those of ``signoff run --release``. The project's own checks pass on D3, flat
+timing over both levels included.
 
 .. list-table::
    :header-rows: 1
@@ -582,59 +578,41 @@ are released as open items.
    * - item
      - state
    * - function, bench, coverage, mutants
-     - Passed in C4 at both levels.
+     - Passed in D3 at both levels.
    * - equivalence, RTL, structure and crossings at the top
-     - Passed in C4.
+     - Passed in D3.
    * - routing, DRC deck, LVS
-     - Passed in C4 at both levels, with no overflow and no violation. The DRC
-       deck ran on 36 of 130 windows of the bank and 245 of 1,225 of the top.
+     - Passed in D3 at both levels, with no overflow and no violation.
    * - scan flush and BIST on the final netlists
-     - Passed on C4's netlists, with all 24 chains at full length.
+     - Passed on D3's netlists, with all 24 chains at full length.
    * - hand-off views
-     - Built on C4, and the check passed all 47 items.
+     - Built on D3, and the check passed all 47 items.
    * - setup
-     - Passed in sign-off, +1.2 ps at SS in func and mbist (C4), but only
-       after the ECO step's repair. Flat timing misses by 2.4 ps at SS on one
-       endpoint, the half-cycle scan path from ``u_bank4/scan_lockup_1`` to
-       the transport's ``second_lanes[53]``, which the top's sign-off, timing
-       the bank by its model, passes.
+     - Passed in sign-off, +13.1 ps at SS in func and mbist, and flat over both
+       levels +13.1 ps at SS (D3).
    * - hold
-     - Passed in sign-off, +1.9 ps at FF in func and mbist and +0.4 ps in
-       shift and capture (C4), on ``res_ready`` and ``rst_n`` into their
-       first registers. Flat timing misses on the same paths by 5.1 ps at FF
-       in func and mbist, 2.3 ps in shift and 6.6 ps in capture, because it
-       takes the input delays' reference pin among the banks' registers too.
+     - Passed in sign-off, +4.0 ps at FF in every mode, and flat +4.0 ps at FF
+       in every mode (D3).
    * - flat clock insertion and skew
-     - Open. 626.9 to 754.0 ps and 127.1 ps at SS (C4), as in section Clock.
-   * - slew
-     - Passed in C5, at most 294.5 ps at SS against 320 ps. C4 left one pin
-       of column 2's aligners at 323.2 ps
-       (``u_front_end/g_column[2].u_align_column/_08529_/Y``), and C5's
-       second ECO round put its driver at LVT. Column 2's aligners are placed
-       over column 1's spine, 961 of their 1,072 um2 in C4's placement, which
-       is why their output nets are long.
-   * - scan input buffers
-     - Passed in C4, with a buffer on every ``scan_in`` port (section Scan
-       chains).
+     - Passed in D3: 492.5 to 578.4 ps and 85.9 ps at SS, as in section Clock.
    * - IR drop
-     - Passed in C4, an estimate. VDD drops 1.59% and VSS 1.55% against 1.8%
-       at the workload (section Supply).
+     - Passed in D3, an estimate. VDD drops 1.57% and VSS 1.53% against 1.8%
+       at the workload, and stacked on the bank at 1.25 times the workload
+       2.26% against 3%.
    * - scan hops
-     - Open. The top's chains have one hop over 30 um, 35.3 um on chain 10
-       (C4).
+     - Open. The top's chains have one hop over 30 um, 33.0 um on chain 10
+       (D3).
    * - ECO stage
-     - Ran on C4's routed top, and its repair was kept (37 cells new or
-       resized). On the bank it found nothing to repair. The top's setup
-       passes only with this repair (-13.8 ps at SS before it, in the step's
-       own timing). Its second round, in C5, changed one cell's threshold
-       and routed nothing.
+     - Ran on D3's routed top in two rounds and its repairs were kept; on the
+       bank it found nothing to repair. The top's setup passes only with these
+       repairs. Both rounds route every net again from its guides, since
+       routing in place stops at DRT-1231.
    * - stuck-at coverage
      - Not measured, because no ATPG has been run.
    * - timing models
-     - The outputs are optimistic by up to 91.3 ps at SS on ``scan_out[18]``
-       and 25.2 ps on the other outputs, and the ``scan_in`` arcs are not
-       traced (section Model accuracy).
+     - The outputs are optimistic by up to 74.0 ps at SS on ``scan_out[18]``,
+       and the ``scan_in`` arcs are not traced (section Model accuracy).
    * - clean rebuild and release
-     - C4 is the clean rebuild from an empty folder, and C5 carries it on in
-       the same build folder with the changed stages redone. Release 1.0 is
-       C5's layout at commit e6c4b50.
+     - D2 is the clean rebuild from an empty folder, and D3 carries it on in
+       the same build folder with the top's ECO rounds redone. Release 1.1 is
+       D3's layout at commit 720f53b; release 1.0 is C5's at e6c4b50.

@@ -533,6 +533,11 @@ top's distribution is drawn by hand rather than left to the tree builder:
   while the bank pins spread from 346 to 412 ps at SS, so column 0's registers
   were clocked 60 to 80 ps after column 2's and the paths between them missed
   setup (runs/closure.rst, clock).
+- The estimate prices every clock wire as M5 and has no coupling, so routing
+  moves the taps and groups by tens of picoseconds (run D2: the west group 72
+  ps early at SS). The ECO step on the routed database repeats both balances
+  on the extraction: early bank taps and early register groups get stages of
+  their own buffer type (``flow/scripts/eco.tcl``, run D3).
 - The top's registers in a region hang on their tap through delay stages of
   the bank string's cell and wire, plus the bank's insertion less the depth of
   the tree that the tree builder grows below them, so both levels' registers

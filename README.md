@@ -10,25 +10,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top level, run D2 (flow/scripts/routed_picture.tcl on its 6_final.odb)](runs/elorn_esu_routed.png)
+![routed top level, run D3 (flow/scripts/routed_picture.tcl on its 6_final.odb)](runs/elorn_esu_routed.png)
 
-Release 1.0 (commit e6c4b50, run C5) is signed off at both levels: `esu_bank` and `elorn_esu` give
-**SIGNOFF PASS**, each also under `signoff run --release`. Its own flat timing misses clock
-insertion (754.0 ps at SS against 600) and skew (127.1 ps against 100), listed below; release 1.0 is
-the signed-off block with those misses, not a block that meets every target.
+Release 1.1 (commit 720f53b, run D3) is signed off at both levels: `esu_bank` and `elorn_esu`
+give **SIGNOFF PASS** under `signoff run --release` (29 and 30 checks), and every own check of the
+project passes, flat timing over both levels included. Flat clock insertion is 492.5 to 578.4 ps
+at SS (limit 600) and skew 85.9 ps at SS, 69.7 at TT and 62.7 at FF (limit 100); flat setup is
++13.1 ps at SS and hold +4.0 ps at FF in every mode. Run D3 is `make signoff` at 720f53b on a copy
+of D2's build folder: the one changed input, `flow/scripts/eco.tcl`, now trims the top's register
+groups to the bank registers on the extraction, so make redid the top's ECO rounds, the finish and
+sign-off, and took every earlier stage from D2, a clean rebuild from an empty folder at 13fc037
+whose inputs to those stages are the same. D3 itself is not a rebuild from an empty folder.
+Records: runs/closure.rst, section Run D3.
 
-Run D2 is the latest clean rebuild: `make signoff` from an empty build folder at 13fc037, with the
-bank tree of SLVT buffers behind one pin buffer, the SLVT trunk and the trunk's padding fix. Its bank
-gives **SIGNOFF PASS** (29 passed, setup +25.3 ps, hold +11.1 ps, 20.34 mW), also under `signoff run
---release`. Its top gives **SIGNOFF FAIL** on one item class: `clocks` fails `port_skew` for one
-port register (`g_column[2].u_align_column/port_chunk[38]`, behind `scan_out[14]`, 64.0 ps from the
-port registers' mean at SS against 47.2), while every other check, setup and hold (slack 60 of 60),
-DRC and LVS included, passes. So D2 is not signed off at the top. Flat over both levels, D2's clock
-insertion meets 600 ps for the first time (435.4 to 582.5 ps at SS), but skew is 147.1 ps at SS and
-flat setup misses by -22.8 ps on input paths into the west column: routing moved the trunk's strings
-against their estimate (the west string about 38 ps early, column 0's padding wire late by coupling
-to the trunk's own wire), and the ECO step's trim balances only the bank taps. Records:
-runs/closure.rst, section Clean rebuild D2.
+Run D2 (13fc037) is that clean rebuild. Its bank gives **SIGNOFF PASS** (also under `--release`),
+and its top **SIGNOFF FAIL** on `clocks`: one port register 64.0 ps from the port registers' mean
+at SS against 47.2, with flat skew 147.1 ps and flat setup -22.8 ps, because routing moved the
+west register group 72 ps before the banks and the ECO step then trimmed only the bank taps
+(section Clean rebuild D2).
+
+Release 1.0 (commit e6c4b50, run C5) was signed off at both levels with flat insertion (754.0 ps)
+and skew (127.1 ps) over their limits.
 
 Run D1 (247fecc, the older clock) is the previous clean rebuild: SIGNOFF PASS at both levels, and
 every own check passes except flat insertion (754.3 ps) and skew (128.7 ps) (section Clean rebuild
@@ -52,7 +54,7 @@ limits):
 
 ## Targets and results
 
-Figures come from run C5 (flow of e6c4b50, layout of the clean rebuild C4 with its second ECO
+The first table is release 1.0's. Figures come from run C5 (flow of e6c4b50, layout of the clean rebuild C4 with its second ECO
 round) and its sign-off runs, or from the run named. C5's bank is byte-identical to B10's, C1's,
 C2's and C4's.
 
@@ -81,6 +83,28 @@ C2's and C4's.
 | scan hops | 30 um except across a lockup latch | bank 28.8 um; top 1 hop over, 35.3 um (C2: 65, longest 290.3 um) | same |
 | scan flush and BIST on final netlists | pass | flush passes on all 24 chains and the bank's 4; BIST passes on good memories and reports the stuck cell at a7 bit 46 | `scripts/gate_sim.py`, C5 |
 
+Run D3 (720f53b, release 1.1) reads, from its sign-off runs and own checks:
+
+| target | specification | D3 | source |
+|---|---|---|---|
+| verdicts | SIGNOFF PASS | bank PASS (29), top PASS (30), both under `--release` | sign-off D3 |
+| bank setup / hold | 0 ps | +25.3 ps (SS) / +11.1 ps (FF) | sign-off D3 |
+| top setup / hold | 0 ps | +13.1 ps SS / +4.0 ps FF, every mode (shift and capture hold +4.0 FF) | sign-off D3 |
+| port register skew at the top | 47.2 ps | within it at every corner (`port_chunk[38]` 19.4 ps SS) | sign-off D3, `clocks` |
+| flat setup / hold | 0 ps | +13.1 ps SS (func, mbist), +2,396.1 (shift, capture) / +4.0 ps FF, every mode | `scripts/flat_timing.py`, D3 |
+| clock insertion, flat | at most 600 ps | 492.5 to 578.4 ps SS, 402.4 to 472.1 TT, 356.0 to 418.7 FF | same |
+| clock skew, flat | at most 100 ps | 85.9 ps SS, 69.7 TT, 62.7 FF | same |
+| clock-pin slew | 60 ps at TT | 45.7 ps | same |
+| power at the workload | | bank 20.34 mW, top 162.79 mW | sign-off D3 |
+| IR drop (estimate) | bank 0.6%, top 1.8%, stacked 3% at 1.25 times | bank 0.24%, top 1.57% / 1.53%; stacked 2.26% / 2.21% | sign-off D3, `scripts/ir_scaling.py` |
+| SLVT share | at most 28% | bank 19.7%, top 0.1%, flat 14.4% of cells | `scripts/check_physical.py`, D3 |
+| hold buffers | fewer, by cause | bank 3,372 (input 837, scan 2,209, internal 326); top 10,003 (input 2,694, scan 6,372, internal 937) | `scripts/hold_buffers.py`, D3 |
+| utilization after routing | | bank 51.0%, top 68.4% with banks | `scripts/outline.py`, D3 |
+| scan chains within 2% | 2% | 1,117 to 1,118 flops flat; bank 763, 763, 762, 762 | `scripts/scan_chains.py`, D3 |
+| scan hops | 30 um except across a lockup latch | top 1 hop over, 33.0 um (chain 10) | same |
+| scan flush and BIST on final netlists | pass | pass (all chains, good memories and the stuck cells) | `scripts/gate_sim.py`, D3 |
+| hand-off | all views read back | 47 of 47 checks pass | `make handoff`, D3 |
+
 Run D2 (clean rebuild at 13fc037, the clock flow after release 1.0) reads, from its sign-off runs
 and own checks:
 
@@ -106,16 +130,20 @@ and own checks:
 
 Closed:
 
-- both levels signed off: SIGNOFF PASS for `esu_bank` and `elorn_esu` on run C5, each also under
-  `signoff run --release`;
+- both levels signed off: SIGNOFF PASS for `esu_bank` and `elorn_esu` on run D3 under `signoff run
+  --release` (release 1.1), and on run C5, each also under `--release` (release 1.0);
+- flat clock insertion and skew, and flat setup and hold, on D3: 492.5 to 578.4 ps and 85.9 ps at
+  SS, setup +13.1 ps at SS and hold +4.0 ps at FF in every mode; the ECO step trims the top's
+  register groups to the bank registers on the extraction (720f53b), and every own check passes;
 - the locked outline and sizes, held by `scripts/check_floorplan.py`;
 - three surviving mutants answered by the bench (several stuck SRAM cells in `test=bistfault`, park
   and restore contexts in `test=contexts`): the top's draw 28 of 30 and 18 of 20 (was 26 and 17),
   the bank's 29 of 30 and 20 of 20; the five survivors left change no output that the
   specification lets a test see (runs/function_runs.rst); the new bench passes gate-level
   simulation on D2's synthesized and final netlists at both levels (signoff run --only gatesim in a
-  clone of 8ecb38a on D2's build folder; D2's own sign-off ran the bench of 13fc037);
-- the ring budget (design review T1) and the clock plan's review (rows K1 to K10);
+  clone of 8ecb38a on D2's build folder), and D3's sign-offs ran it at both levels;
+- the ring budget (design review T1), the clock plan's review (rows K1 to K10) and the routed
+  trunk's drift from its estimate (row K11, the ECO step's register group trim);
 - top setup and hold in every mode and corner in sign-off, after the ECO step (C5: setup +1.2 ps
   at SS, hold +1.9 ps at FF, +0.4 ps in shift and capture);
 - slew at the top, by the second ECO round (one driver at LVT, no routing);
@@ -136,62 +164,39 @@ Closed:
 Open, with the figure and the cause (rows in [signoff/pending](signoff/pending) for the project's
 own checks):
 
-- D2's top: `clocks` fails `port_skew` on one port register (`port_chunk[38]` of column 2's
-  aligners, behind `scan_out[14]`: 64.0 ps from the port registers' mean at SS, 52.7 at TT, 48.3 at
-  FF, against 47.2), so the top of D2 is SIGNOFF FAIL; the cause is the skew between the top's
-  register groups (next item);
-- flat clock skew on D2: 147.1 ps at SS, 121.3 TT, 111.3 FF (limit 100). Insertion meets 600 ps
-  (435.4 to 582.5 ps at SS). The west register group arrives 50 to 70 ps before the banks after
-  routing, though at the tree it lay within the banks' spread: the west string's M5 wires route faster than
-  the estimate, column 0's padding wire runs beside the trunk's own M6 wire and couples to it
-  (15.2 of 28.9 fF), and the ECO step's trim balances the bank taps only. Fix for the next run:
-  trim the top's groups on the extraction too, and keep the padding off the trunk's track;
-- flat setup on D2: -22.8 ps at SS in func and mbist on 66 endpoints, the worst from the input
-  `res_ready` into the west column's result queue, whose clock is early (previous item); flat hold
-  closes in every mode (+4.7 ps at FF);
-- `signoff run --release` was not run on D2's top: it does not fit beside the plain top sign-off in
-  the machine's memory, nor after it in the session;
-- flat setup -2.4 ps at SS on one endpoint on C5, the half-cycle scan path from bank 4's closing
-  lockup latch to the transport's `second_lanes[53]` SI. The top's sign-off, timing the bank by its
-  model, passes it. On C6 that path passes and another misses by -3.5 ps, from bank 2's closing
-  lockup latch to `g_column[0].u_align_column/mem_context[11]` SI, with no top cell on it for a
-  threshold swap: flat timing reads these paths 3.6 to 6.3 ps worse than the top's sign-off.
-  Since 0975ab0 func and mbist give that hop one shift period, because it carries data only in
-  shift. On D1, flat setup and hold close in every mode (func +11.5 ps at SS, hold +5.4 ps func,
-  +7.2 shift, +4.6 capture at FF), so this item is closed there;
-- flat hold on C5: -5.1 ps at FF (func), -2.3 (shift), -6.6 (capture) on `res_ready` and `rst_n`:
-  the input delays follow the mean register arrival, and flat timing, which sees the banks'
-  registers, takes an earlier reference pin. Closed on C6 by 10 ps more input hold (+5.4, +7.2,
-  +4.6 ps), and C6's sign-off passes;
+- no rebuild from an empty folder at 720f53b yet: D3 took its stages up to the top's detailed route
+  from D2's build folder, built from empty at 13fc037 with the same inputs to those stages. A
+  rebuild from empty took 5 hours 40 minutes to the layout in D2, with the two ECO rounds' routes
+  about 1 hour 40 minutes of it;
 - every routing in place on the routed top stops at DRT-1231 at a flop pin that no changed net
-  reaches (C5 twice, C6 twice, and the bank once in a test), so the second ECO round now routes all
-  nets from their guides (83 minutes at the top);
-- top timing closes only by the ECO step's repair, with little margin (+1.2 ps setup, +0.4 ps
-  hold);
-- one scan hop of 35.3 um in chain 10 up to D1, 33.0 um in D2 (the stitch plans 23.3 um at most;
+  reaches (C5 twice, C6 twice, and the bank once in a test), so both ECO rounds route all nets from
+  their guides (51 and 50 minutes in D3);
+- one scan hop of 33.0 um in chain 10 (35.3 um up to D1; the stitch plans 23.3 um at most,
   placement moves the flops afterwards);
+- column 0's padding wire runs beside the trunk's own M6 wire and couples to it (15.2 of 28.9 fF in
+  D2); the ECO trim absorbs the late tap, but the tree does not avoid it;
+- top timing closes only by the ECO rounds' repair (D3: setup -55.8 ps and hold -28.9 ps before
+  them, in the step's own timing);
 - wide trunk wires were studied and not adopted: the platform's extraction rules hold one width a
   layer, so no figure that rests on them can show a gain;
-- `make signoff` on C5 did not finish clean: its plain top sign-off was killed by the kernel's
-  out-of-memory killer while the top's release run ran beside it, and `ir-scaling` then failed for
-  want of its report. The re-run by hand had not finished when this was written;
-- C5 is not a run from an empty folder: it is C4's build folder with the changed stages redone.
-  The stages before the ECO step are those of C4, which was.
+- release 1.0's open items (flat insertion and skew on C5, C5's flat setup and hold by a few
+  picoseconds, C5's `make signoff` stopped by the out-of-memory killer) stand for that release and
+  are recorded in runs/closure.rst; D2's top failure is closed by D3.
+
+## Release 1.1
+
+Release 1.1 is commit 720f53b: the RTL of b10f8c3, the bank tree of SLVT buffers, the SLVT trunk
+and the ECO step with the register group trim, as run D3 was built and signed off with. Its layout
+is run D3's. `signoff run --release` gives SIGNOFF PASS for both levels on D3, every own check
+passes, and CI passed on a clean clone of 720f53b. The commits after it change records and
+documents only. It is released with the open items above.
 
 ## Release 1.0
 
 Release 1.0 is commit e6c4b50: the RTL of b10f8c3, the flow with both ECO rounds, and the
-constraints that run C5 was built and signed off with. Its layout is run C5's. The commits after it
-change records and documents, the second ECO round (flat margins, the route from the guides and the
-threshold swaps after it, e39857a to 5c6c8fc), `make layout`'s dating of files by their commits, a
-touch of a passing ECO stage's result, the scan exception, the GDS dates, and, from 8d23c86, the
-bank's clock tree and the top's trunk; a build at the head therefore gives neither C5's nor C6's
-layout. Check out e6c4b50 to rebuild release 1.0. `signoff run --release` on C5 gives SIGNOFF PASS for both
-levels (runs/closure.rst, section Second ECO round and run C5). It is released with the open items
-above.
-
-There is no later release. The head of main builds run D2's layout (its flow files are those of
-13fc037), whose top fails `clocks` on one port register, so it is not released.
+constraints that run C5 was built and signed off with. Its layout is run C5's. Check out e6c4b50 to
+rebuild it. `signoff run --release` on C5 gives SIGNOFF PASS for both levels (runs/closure.rst,
+section Second ECO round and run C5). Its flat insertion and skew were over their limits.
 
 ## Running it
 
@@ -203,8 +208,8 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed on a clean clone of 1fa4c20 with an empty HOME in 20.5
-minutes (on 04c5b84 in 22.5 minutes, on 13fc037 in 27, on 15 cores shared with flow runs); its lock
+`scripts/check_floorplan.py`. It passed on a clean clone of 720f53b with an empty HOME in 22.9
+minutes (on 1fa4c20 in 20.5 minutes, on 13fc037 in 27, on 15 cores shared with flow runs); its lock
 comparison was not applicable in that folder. Later commits are records.
 
     make signoff
@@ -212,8 +217,8 @@ comparison was not applicable in that folder. Later commits are records.
 builds both levels from RTL to GDS with the ECO stage (at the top, with its second round), writes the bank's views, signs off the bank
 and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
 (`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
-Its runs from an empty folder (C1, C2 and C4, five to six hours on eight cores) and C5, which
-carried C4 on, and C6, which carried C5 on, are recorded in runs/closure.rst with any step that was
+Its runs from an empty folder (C1, C2, C4, D1 and D2, five to six hours on eight cores) and C5,
+C6 and D3, which carried such a run on, are recorded in runs/closure.rst with any step that was
 run by hand. A stage is redone when its inputs are newer, and a bank view or ECO result is copied
 only when its content changed. `make layout` first dates each tracked file by the last commit that
 changed it (`scripts/commit_dates.py`, which fails on a shallow clone), so a build folder kept from
