@@ -209,7 +209,7 @@ both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
 `scripts/check_floorplan.py`. It passed on a clean clone of 720f53b with an empty HOME in 22.9
-minutes (on 1fa4c20 in 20.5 minutes, on 13fc037 in 27, on 15 cores shared with flow runs); its lock
+minutes, and on 5df66b2 in 24.9 (on 1fa4c20 in 20.5 minutes, on 13fc037 in 27, on 15 cores shared with flow runs); its lock
 comparison was not applicable in that folder. Later commits are records.
 
     make signoff
