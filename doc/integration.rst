@@ -381,16 +381,17 @@ Resets
      - low for 8 clk cycles with clk running
      - Active low and synchronous to clk, with the 470 ps budget of the
        register port. It passes two registers in the top and one more in each
-       bank, and no clk-side port takes a transfer until about six cycles after
-       it rises.
+       bank. *elorn-esu ports and registers*, section Resets at the ports,
+       gives the edge from which the clk-side ports take transfers.
    * - TMS reset
      - 5 TCK cycles with TMS high
      - The TAP has no TRST. Five cycles reach Test-Logic-Reset from any state
        and select IDCODE.
 
 The two resets are independent and may come in either order or together.
-``rst_n`` never touches the TAP, and a TMS reset never touches the clk side
-and never starts BIST. After power-up the TAP's state is unknown until its
+``rst_n`` never touches the TAP. A TMS reset never touches the clk side, and
+it starts BIST only when it passes Update-DR of BIST_CTRL with the start key in
+the key field. After power-up the TAP's state is unknown until its
 first TMS reset, but frozen while TCK is idle. The TAP's registers are on scan
 chain 0, so a scan test leaves them in any state, and the tester must reset the
 TAP by TMS before it uses it again. The outcome of a transfer near a reset is
@@ -426,10 +427,13 @@ Test access
      - chains shift one flop a cycle
    * - capture
      - 1
-     - 0
+     - 0 at the capture edge
      - 10 ns
      - one functional cycle into the chains
 
+In the capture mode ``scan_en`` falls after the last shift edge and rises after
+the capture edge, within its 4,000 ps budget. Sign-off at both levels and flat
+timing time its setup and hold to every scan flop and clock gate in that mode.
 ``test_mode`` is static. The flow repairs its net like any other, although its
 timing holds it constant, and the tester must let it settle before the first
 clock of a test. Each ``scan_in`` port reaches, through its input buffer, only
@@ -464,10 +468,11 @@ adds the ``scan_in`` buffer itself where none is there. In C4 each of the 24
 them the stitch's (``input_scan_<n>``).
 
 Chain 0's top part begins with the TAP's flops (68 in C4), the falling-edge
-TDO flop first, right behind bank 0's closing latch. A lockup latch on the
+flops first (TDO, the instruction, the macro select and the start toggle),
+right behind bank 0's closing latch. A lockup latch on the
 TAP's clock branch (``scan_lockup_tck``) follows them, and then the top's other
-flops. The TDO flop is a full stage although the latch ahead of it opens on the
-same edge, because the latch holds its value through the high phase. That
+flops. The first falling-edge flop is a full stage although the latch ahead of
+it opens on the same edge, because the latch holds its value through the high phase. That
 rests on the hold check at the falling edge, which sign-off times in shift mode
 (+15.2 ps at FF in C4).
 

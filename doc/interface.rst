@@ -180,8 +180,8 @@ happens.
   on beats with colliding lanes (*elorn-esu specification*, section
   Throughput).
 
-``op_ready`` is low during reset and the four cycles after it, while BIST is
-requested or running, and whenever the beat queue is full. The queue fills
+``op_ready`` is low from reset until it is enabled (section Resets at the
+ports), while BIST is requested or running, and whenever the beat queue is full. The queue fills
 when beats take two deposit cycles, during parks and restores, and while a beat
 waits for a free set or a last beat waits for a free result slot.
 
@@ -202,7 +202,8 @@ unchanged, until the transfer.
   stops the operand port. No result is lost or changed.
 - With ``res_ready`` high, a result leaves at most 96 cycles after its vector's
   last deposit executes in the banks: 93 cycles, or 94 when its pass takes the
-  odd offset. The last deposit of a beat that is not held executes 8 cycles
+  odd offset. The last deposit of a beat that waits for nothing (no earlier
+  beat's deposit cycles, park, restore, set or reservation) executes 8 cycles
   after the beat's acceptance (9 when the beat takes two deposit cycles), so
   such a result leaves 101 to 103 cycles after its last beat is accepted.
 
@@ -304,8 +305,9 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_ack`` is high for exactly one cycle, and the transfer completes at the
 edge that ends that cycle. ``reg_req`` sampled in the ack cycle belongs to the
 completing transfer, and a request present in the next cycle is a new transfer.
-The master must not assume a fixed latency. ``reg_ack`` stays low during reset
-and the four cycles after it, and from a BIST start event until BIST is done.
+The master must not assume a fixed latency. ``reg_ack`` stays low from reset
+until it is enabled (section Resets at the ports), and from a BIST start event
+until BIST is done.
 
 - A write takes effect at the end of its ack cycle.
 - ``reg_rdata`` is valid in the ack cycle of a read, and its value in any other
@@ -350,7 +352,9 @@ The TAP follows IEEE 1149.1 and has no TRST. Five rising edges of TCK with TMS
 high reach Test-Logic-Reset from any state. TDO is driven from a register that
 changes on the falling edge of TCK. It is 0 outside Shift-IR and Shift-DR and
 is not tri-stated. The instruction register and each data register shift from
-TDI toward TDO with bit 0 leaving first.
+TDI toward TDO with bit 0 leaving first. Update-IR, Update-DR and
+Test-Logic-Reset load their registers on the falling edge of TCK in that
+state, so TCK may stop low after an update.
 
 The instruction register has 4 bits. Capture-IR loads ``4'b0001``, and
 Test-Logic-Reset selects IDCODE.
@@ -417,8 +421,9 @@ BIST_CTRL:
        holds ``32'hB15C_5A3C``.
    * - [35:32]
      - macro select
-     - Capture-DR loads the current select, and each Update-DR loads it. Macro
-       2b+i is SRAM i of bank b, and 12 to 15 select macro 0.
+     - Capture-DR loads the select as last loaded, 12 to 15 included, and each
+       Update-DR loads it. Macro 2b+i is SRAM i of bank b, and 12 to 15 select
+       macro 0.
 
 Test-Logic-Reset sets the macro select to 0 and never changes the start
 toggle. Before the first TMS reset after power-up the select is unknown.
@@ -449,6 +454,9 @@ BIST_STATUS, for the selected macro:
      - 1 once all twelve macros are tested
 
 Capture-DR loads all zeros while done, as seen through its synchronizer, is 0.
+The results clear only at a start. After ``rst_n`` a capture therefore reads
+the last run's result until the fall of done has passed the synchronizer, at
+the second rising edge of TCK after it, and zeros from then on.
 The March sequence, the backgrounds and the MISR are defined in *elorn-esu
 specification*, section BIST. A good macro reads fail 0, fail address 0, fail
 bit 0 and signature ``32'h7783_020F``.
@@ -456,8 +464,11 @@ bit 0 and signature ``32'h7783_020F``.
 A BIST session runs as follows:
 
 1. Reset the TAP with five TCK cycles of TMS high.
-2. Load BIST_CTRL and shift in the key with any macro select. Update-DR starts
-   the run.
+2. Load BIST_CTRL and shift in the key with any macro select. The falling edge
+   of TCK in Update-DR starts the run, and TCK may stop there. ``op_ready``
+   falls and ``reg_ack`` is held low from the fourth rising edge of clk after
+   that edge, or from the fifth when the toggle changes inside the setup window
+   of the synchronizer's first flop.
 3. Load BIST_STATUS and capture it until done reads 1. A run takes about
    5,200 clk cycles after the unit is quiet.
 4. For each macro, load BIST_CTRL, shift in the macro select with a key of 0,
@@ -489,10 +500,10 @@ Resets at the ports
 
 ``rst_n`` must be low for at least 8 clk cycles, and TMS reset takes five TCK
 cycles (*elorn-esu specification*, section Resets). ``rst_n`` passes two
-registers before it reaches the logic, so the clk-side ports keep working for
-up to two cycles after it falls. The logic is then in reset and no clk-side
-port accepts a transfer until four cycles after the internal reset ends, about
-six cycles after ``rst_n`` rises.
+registers before it reaches the logic, so the clk-side ports keep working at
+the first two rising edges of clk at which ``rst_n`` is low. The logic is then
+in reset. ``op_ready`` and ``reg_ack`` first rise at the seventh rising edge of
+clk at which ``rst_n`` is high, so the first transfer is at the eighth.
 
 .. list-table::
    :header-rows: 1
@@ -501,17 +512,16 @@ six cycles after ``rst_n`` rises.
    * - port
      - reset of its domain during a transfer
    * - ``op_``
-     - A beat taken in the two cycles after ``rst_n`` falls is accepted and
+     - A beat taken at those first two edges is accepted and
        then lost with the vectors in progress, and no result is returned for
        any of them. A beat offered during reset waits for ``op_ready``, and the
        first beat after reset starts a new vector on an empty context.
    * - ``res_``
-     - A result taken in the two cycles after ``rst_n`` falls is valid. The
+     - A result taken at those first two edges is valid. The
        results not yet taken are lost, and ``res_valid`` stays low until the
        first result of a vector accepted after reset.
    * - ``reg_``
-     - A transfer acknowledged in the two cycles after ``rst_n`` falls
-       completes, and a write then gives way to the reset value. A request
+     - A transfer acknowledged at those first two edges completes, and a write then gives way to the reset value. A request
        still waiting when the logic enters reset is acknowledged only after
        reset, against the reset state. The master keeps holding it.
    * - ``tap_``

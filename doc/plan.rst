@@ -187,7 +187,7 @@ the accumulating sets. The top sends one command stream to all six banks in
 lockstep with the chunks.
 
 Each bank holds ``ACTIVE_SETS`` sets of seven segments. Two are planned and
-three are allowed after trial synthesis. A beat at the head of the beat queue
+three are allowed after trial synthesis. The block is built with two. A beat at the head of the beat queue
 for context c is handled in this order:
 
 1. If c is active on set s, the beat deposits into s.
@@ -442,7 +442,9 @@ The two steps keep the halves apart. Every March word has equal halves, so a
 fold of ``rd[63:32] ^ rd[31:0]`` would give zero for every good read and the
 signature would count reads only. A good macro gives ``32'h7783_020F`` after its
 2,560 reads. The results
-are cleared at the start and at reset and hold from done until the next start.
+are cleared at the start only and hold from done until the next start, through
+``rst_n``. A reset clears done, so the TCK side never sees done with results
+that no run produced.
 While an engine runs it owns both SRAMs of its bank.
 
 TAP and BIST control
@@ -455,7 +457,8 @@ BIST_CTRL and BIST_STATUS. Its instruction codes and data registers are in
 
 A BIST start is an event. An Update-DR of BIST_CTRL whose key field holds the
 start key flips a toggle in the TCK domain, and nothing else changes the
-toggle. The toggle passes an ``esu_sync`` into the clk domain, where a reference
+toggle. As 1149.1 has it for every update, the toggle flips on the falling edge
+of TCK in Update-DR, so a start needs no further TCK edge. The toggle passes an ``esu_sync`` into the clk domain, where a reference
 register follows the synchronizer output during reset. No power-up value of the
 unreset TAP can therefore look like a start. Outside reset, a difference
 between the synchronized toggle and the reference is a start:
@@ -644,11 +647,12 @@ power-up state. A reset of ``rst_n`` alone does the following:
   reset is ignored.
 - No port accepts a transfer until it is over, because ``op_ready``,
   ``res_valid`` and ``reg_ack`` stay low while the top is in reset and for four
-  more cycles after it (about six cycles after ``rst_n`` rises, planned).
+  more cycles after it. *elorn-esu ports and registers*, section Resets at the
+  ports, gives the edge at which the ports are enabled.
 - It doesn't touch the TCK domain.
 
-Because of the two pin registers, the clk-side ports keep working for up to two
-cycles after ``rst_n`` falls. *elorn-esu ports and registers*, section Resets at
+Because of the two pin registers, the clk-side ports keep working at the first
+two rising edges of clk at which ``rst_n`` is low. *elorn-esu ports and registers*, section Resets at
 the ports, gives the outcome of a transfer in those cycles.
 
 The TAP has no reset pin. Five TCK cycles with TMS high bring it to

@@ -48,6 +48,9 @@ module esu_mbist (
         return {first_byte, bit_in_byte[first_byte]};
     endfunction
 
+    // The sequencer and its pipeline restart at rst_n and at a start. The results below clear at a
+    // start only: they hold from done until the next start, through rst_n, so the test clock side,
+    // which sees done through a synchronizer on TCK, never reads done with results that no run made.
     logic restart;
 
     assign restart = reset || start;
@@ -213,7 +216,7 @@ module esu_mbist (
 
     esu_misr u_misr0 (
         .clk       (clk),
-        .clear     (restart),
+        .clear     (start),
         .update    (return_read),
         .data      (sram0_read_data),
         .signature (signature0)
@@ -221,14 +224,14 @@ module esu_mbist (
 
     esu_misr u_misr1 (
         .clk       (clk),
-        .clear     (restart),
+        .clear     (start),
         .update    (return_read),
         .data      (sram1_read_data),
         .signature (signature1)
     );
 
     always_ff @(posedge clk) begin
-        if (restart) begin
+        if (start) begin
             fail0 <= 1'b0;
             fail_address0 <= 8'd0;
             fail_bit0 <= 6'd0;
@@ -240,7 +243,7 @@ module esu_mbist (
     end
 
     always_ff @(posedge clk) begin
-        if (restart) begin
+        if (start) begin
             fail1 <= 1'b0;
             fail_address1 <= 8'd0;
             fail_bit1 <= 6'd0;

@@ -91,7 +91,10 @@ module esu_tap (
         end
     end
 
-    always_ff @(posedge tap_clock) begin
+    // As IEEE 1149.1 has it, Update-IR, Update-DR and Test-Logic-Reset set the parallel outputs on
+    // the falling edge of the test clock in their state, so an update completes with TCK stopped low
+    // after it.
+    always_ff @(negedge tap_clock) begin
         if (state == TEST_LOGIC_RESET) begin
             instruction <= IDCODE;
         end else if (state == UPDATE_IR) begin
@@ -163,9 +166,10 @@ module esu_tap (
     end
 
     // BIST CONTROL
-    // Test-Logic-Reset leaves the toggle alone, and a start needs the key,
-    // because a TMS reset after power-up passes Update-DR with random data.
-    always_ff @(posedge tap_clock) begin
+    // Both registers change on the falling edge, as the instruction does. Test-Logic-Reset leaves
+    // the toggle alone, and a start needs the key, because a TMS reset after power-up passes
+    // Update-DR with random data.
+    always_ff @(negedge tap_clock) begin
         if (state == TEST_LOGIC_RESET) begin
             select_register <= 4'd0;
         end else if ((state == UPDATE_DR) && select_control) begin
@@ -173,7 +177,7 @@ module esu_tap (
         end
     end
 
-    always_ff @(posedge tap_clock) begin
+    always_ff @(negedge tap_clock) begin
         if ((state == UPDATE_DR) && select_control && (data_shift[31:0] == START_KEY)) begin
             start_toggle <= !start_toggle;
         end

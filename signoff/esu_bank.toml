@@ -65,11 +65,26 @@ output_ns = [-0.02, 0.743]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [-0.05, 0.55]
+input_ns = [-0.02, 0.527]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [-0.02, 4.15]
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [-0.05, 0.55]
+input_ns = [-0.02, 0.527]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift", "capture"]
+input_ns = [-0.02, 4.15]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [-0.02, 4.15]
 
 [[timing.port]]
 name = "rst_n"

@@ -43,6 +43,7 @@ module elorn_esu_tb;
     localparam int RESET_PIPELINE = 2;      // rst_n is registered twice before the logic sees it
     localparam int READY_AFTER_RESET = 12;  // bound on op_ready rising after rst_n rises
     localparam int BIST_OPERATIONS = 5120;
+    localparam int UPDATE_TO_START = 5;     // falling TCK edge in Update-DR to op_ready low, TCK stopped
     localparam real TCK_HALF_NS = 10.0;
 
     // REGISTERS AND TAP
@@ -1070,7 +1071,7 @@ module elorn_esu_tb;
         // a whole BIST with nothing parked, then rst_n clears done
         tap_dr(36, {28'h0, 4'd11, BIST_KEY}, captured, 1'b0);
         wait (!op_ready);
-        started = int'(cycle);
+        started = int'(ready_low_since);
         wait (op_ready);
         if (int'(cycle) - started < BIST_OPERATIONS)
             fail($sformatf("op_ready low for only %0d cycles during BIST", int'(cycle) - started));
@@ -1201,7 +1202,7 @@ module elorn_esu_tb;
         tap_ir(IR_BIST_CTRL);
         tap_dr(36, {28'h0, 4'(fault_macro[0]), BIST_KEY}, captured, 1'b0);
         wait (!op_ready);
-        started = cycle;
+        started = ready_low_since;
         wait (op_ready);
         if (cycle - started < BIST_OPERATIONS)
             fail($sformatf("op_ready low for only %0d cycles during BIST", cycle - started));
@@ -1221,6 +1222,362 @@ module elorn_esu_tb;
         end
         tap_busy = 1'b0;
         register_expect(ADDRESS_STATUS, 32'h0);
+    endtask
+
+    // TAP UPDATE
+    bit     polling;
+    longint gap_start;
+    longint gap_end;
+    bit     watching;
+    longint reset_rise;
+    longint start_seen;
+
+    // reg_req stays high throughout, so each ack is followed by a new read of ID straight away
+    task automatic poll_registers();
+        longint previous;
+        int waited;
+        @(negedge clk);
+        reg_busy = 1'b1;
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = ADDRESS_ID;
+        reg_wdata = 32'h0;
+        previous = -1;
+        gap_start = -1;
+        gap_end = -1;
+        waited = 0;
+        forever begin
+            @(negedge clk);
+            waited++;
+            if (reg_ack) begin
+                if (reg_rdata !== ID_VALUE)
+                    fail($sformatf("ID reads %08h while polled", reg_rdata));
+                if (previous >= 0 && cycle - previous > gap_end - gap_start) begin
+                    gap_start = previous + 1;
+                    gap_end = cycle;
+                end
+                previous = cycle;
+                waited = 0;
+                if (!polling)
+                    break;
+            end else if (waited > 20000) begin
+                fail("no reg_ack for a polled read");
+                break;
+            end
+        end
+        @(negedge clk);
+        reg_req = 1'b0;
+        reg_busy = 1'b0;
+    endtask
+
+    // From Run-Test/Idle through the last shift into Exit1-DR
+    task automatic tap_dr_to_exit(input int length, input logic [63:0] data);
+        logic ignored;
+        tap_step(1'b1);
+        tap_step(1'b0);
+        tap_step(1'b0);
+        for (int bit_index = 0; bit_index < length; bit_index++)
+            tck_cycle(bit_index == length - 1, data[bit_index], ignored);
+    endtask
+
+    task automatic slow_step(input logic tms, input real half_ns);
+        #(half_ns / 2.0);
+        tap_tms = tms;
+        #(half_ns / 2.0);
+        tck = 1'b1;
+        #(half_ns);
+        tck = 1'b0;
+    endtask
+
+    // Position of the current time within the clk period, counted from the rising edge
+    function automatic real clk_phase_ns();
+        real since;
+        since = $realtime - low_ns;
+        return since - period_ns * $floor(since / period_ns);
+    endfunction
+
+    // First cycle with op_ready low once the ports are enabled after the next rst_n pulse
+    task automatic watch_ready();
+        start_seen = -1;
+        wait (!rst_n);
+        wait (rst_n);
+        reset_rise = cycle;
+        repeat (RESET_PIPELINE + READY_AFTER_RESET) @(negedge clk);
+        while (watching) begin
+            if (!op_ready && start_seen < 0)
+                start_seen = cycle;
+            @(negedge clk);
+        end
+    endtask
+
+    // Update-DR of a start key inside an rst_n pulse of the given length, with its falling TCK edge
+    // ahead cycles before rst_n rises. With stop set TCK stays low after it for 1,000 cycles past
+    // the reset, else it keeps running at half period half_ns.
+    task automatic update_in_reset(input int length, input int ahead, input real half_ns, input bit stop);
+        logic [47:0] status;
+        longint reset_fall;
+        longint fall;
+        longint waited;
+        tap_reset();
+        @(negedge clk);
+        reset_fall = cycle;
+        watching = 1'b1;
+        fork
+            reset_pulse(length);
+            watch_ready();
+            begin
+                tap_ir(IR_BIST_CTRL);
+                tap_dr_to_exit(36, {28'h0, 4'd3, BIST_KEY});
+                while (cycle < reset_fall + length - ahead - longint'(half_ns / period_ns))
+                    @(negedge clk);
+                // into Update-DR, TMS still high
+                tck = 1'b1;
+                #(half_ns);
+                tck = 1'b0;
+                fall = cycle;
+                if (stop) begin
+                    wait (rst_n);
+                    repeat (1000) @(negedge clk);
+                    repeat (8) tap_step(1'b0);
+                end else begin
+                    while (!rst_n)
+                        slow_step(1'b0, half_ns);
+                    slow_step(1'b0, half_ns);
+                end
+                repeat (300) @(negedge clk);
+                watching = 1'b0;
+            end
+        join
+        $display("Update-DR %0d cycles before rst_n rises, TCK %s: %s", reset_rise - fall,
+                 stop ? "stopped" : $sformatf("at %0.0f ns", 2.0 * half_ns),
+                 start_seen < 0 ? "no BIST start" :
+                                  $sformatf("BIST started %0d cycles after rst_n", start_seen - reset_rise));
+        if (reset_rise <= fall)
+            fail($sformatf("Update-DR came %0d cycles after rst_n rose", fall - reset_rise));
+        if (start_seen >= 0) begin
+            fail($sformatf("BIST started from an Update-DR %0d cycles before rst_n rose", reset_rise - fall));
+            waited = 0;
+            while (!op_ready && waited < BIST_OPERATIONS + 2000) begin
+                @(negedge clk);
+                waited++;
+            end
+        end else begin
+            read_status(status);
+            if (status !== 48'h0)
+                fail($sformatf("BIST_STATUS reads %012h after an Update-DR in reset", status));
+        end
+    endtask
+
+    task automatic test_tap_update();
+        logic [47:0] status;
+        logic [47:0] good;
+        longint fall;
+        longint low;
+        longint high;
+        real phase;
+        bit stopped;
+        int macro;
+        int ready_min;
+        int ready_max;
+        int ack_min;
+        int ack_max;
+        tap_lock();
+        good = {1'b1, 1'b0, 14'h0, signature_memory[0]};
+        ready_min = 1 << 30;
+        ready_max = -1;
+        ack_min = 1 << 30;
+        ack_max = -1;
+
+        // start with TCK stopped low after Update-DR, over one clk period of phase
+        for (int step = 0; step < 10; step++) begin
+            macro = (5 * step) % MACROS;
+            tap_reset();
+            tap_ir(IR_BIST_CTRL);
+            // phase of the TCK fall against clk
+            @(posedge clk);
+            #(0.1 + step * period_ns / 10.0);
+            polling = 1'b1;
+            fork
+                poll_registers();
+            join_none
+            tap_dr_to_exit(36, {28'h0, 4'(macro), BIST_KEY});
+            tap_step(1'b1);
+            fall = cycle;
+            phase = clk_phase_ns();
+
+            low = -1;
+            for (int count = 0; count < 200 && low < 0; count++) begin
+                @(negedge clk);
+                if (!op_ready)
+                    low = cycle;
+            end
+            stopped = low >= 0;
+            if (!stopped) begin
+                fail($sformatf("no BIST start within 200 cycles of Update-DR with TCK stopped (macro %0d)", macro));
+                tap_step(1'b0);
+                for (int count = 0; count < 200 && op_ready; count++)
+                    @(negedge clk);
+                low = cycle;
+            end
+
+            high = -1;
+            for (int count = 0; count < BIST_OPERATIONS + 2000 && high < 0; count++) begin
+                @(negedge clk);
+                if (op_ready)
+                    high = cycle;
+            end
+            if (high < 0)
+                fail($sformatf("op_ready still low %0d cycles after the BIST start", BIST_OPERATIONS + 2000));
+            else if (high - low < BIST_OPERATIONS)
+                fail($sformatf("op_ready low for only %0d cycles during BIST", high - low));
+            polling = 1'b0;
+            wait (!reg_busy);
+            if (gap_start < 0 || gap_end - gap_start < BIST_OPERATIONS)
+                fail($sformatf("reg_ack paused for only %0d cycles during BIST", gap_end - gap_start));
+            if (gap_end < high)
+                fail($sformatf("reg_ack came %0d cycles before op_ready rose after BIST", high - gap_end));
+
+            // edges from the TCK fall
+            if (stopped) begin
+                if (tck !== 1'b0)
+                    fail("TCK did not stay low through the run");
+                $display("TCK falls %0d ps after clk rises: op_ready low at edge %0d for %0d cycles, %s %0d",
+                         $rtoi(phase * 1000.0), low - fall, high - low, "reg_ack held low from edge", gap_start - fall);
+                if (low - fall > UPDATE_TO_START || gap_start - fall > UPDATE_TO_START)
+                    fail($sformatf("BIST start took more than %0d clk edges after Update-DR", UPDATE_TO_START));
+                ready_min = int'(low - fall) < ready_min ? int'(low - fall) : ready_min;
+                ready_max = int'(low - fall) > ready_max ? int'(low - fall) : ready_max;
+                ack_min = int'(gap_start - fall) < ack_min ? int'(gap_start - fall) : ack_min;
+                ack_max = int'(gap_start - fall) > ack_max ? int'(gap_start - fall) : ack_max;
+                tap_step(1'b0);
+            end
+
+            read_status(status);
+            if (status !== good)
+                fail($sformatf("macro %0d: BIST_STATUS reads %012h after a run with TCK stopped, expected %012h",
+                               macro, status, good));
+        end
+        if (ready_max >= 0) begin
+            $display("TCK fall in Update-DR to op_ready low: %0d to %0d clk edges", ready_min, ready_max);
+            $display("TCK fall in Update-DR to reg_ack held low: %0d to %0d clk edges", ack_min, ack_max);
+        end
+
+        // starts inside rst_n are ignored
+        update_in_reset(2000, 900, TCK_HALF_NS, 1'b1);
+        update_in_reset(3000, 400, 1000.0, 1'b0);
+        update_in_reset(4000, 1500, 1000.0, 1'b0);
+        tap_busy = 1'b0;
+        expect_idle("at the end");
+    endtask
+
+    // STATUS ACROSS RESET
+    task automatic tap_dr_to_capture();
+        tap_step(1'b1);
+        tap_step(1'b0);
+    endtask
+
+    // The capture happens at the first rising edge, and the scan ends in Run-Test/Idle
+    task automatic tap_dr_from_capture(input int length, output logic [63:0] captured);
+        captured = '0;
+        tap_step(1'b0);
+        for (int bit_index = 0; bit_index < length; bit_index++)
+            tck_cycle(bit_index == length - 1, 1'b0, captured[bit_index]);
+        tap_step(1'b1);
+        tap_step(1'b0);
+    endtask
+
+    // Leaves BIST_STATUS in the IR, with done passed through to the TCK side
+    task automatic run_bist(input int macro);
+        logic [63:0] captured;
+        int waited;
+        tap_ir(IR_BIST_CTRL);
+        tap_dr(36, {28'h0, 4'(macro), BIST_KEY}, captured, 1'b0);
+        tap_ir(IR_BIST_STATUS);
+        if (op_ready)
+            fail($sformatf("no BIST start for macro %0d", macro));
+        waited = 0;
+        while (!op_ready && waited < BIST_OPERATIONS + 2000) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (!op_ready)
+            fail("BIST did not finish");
+        repeat (3) tap_step(1'b0);
+    endtask
+
+    // A BIST_STATUS capture near an 8-cycle rst_n pulse, from done with result expected. With resume 0
+    // rst_n falls ahead cycles before the capture edge, else TCK waits low in Capture-DR and the
+    // capture comes resume cycles after rst_n rises.
+    task automatic status_try(input int macro, input logic [47:0] expected, input int ahead, input int resume);
+        logic [63:0] captured;
+        real fall_ns;
+        real capture_ns;
+        run_bist(macro);
+        @(negedge clk);
+        fork
+            begin
+                tap_dr_to_capture();
+                if (resume > 0) begin
+                    wait (!rst_n);
+                    wait (rst_n);
+                    repeat (resume) @(negedge clk);
+                end
+                capture_ns = $realtime + TCK_HALF_NS;
+                tap_dr_from_capture(48, captured);
+            end
+            begin
+                if (resume > 0)
+                    repeat (60) @(negedge clk);
+                else
+                    repeat ($rtoi(5.0 * TCK_HALF_NS / period_ns) - ahead) @(negedge clk);
+                fall_ns = $realtime;
+                reset_pulse(RESET_CYCLES);
+            end
+        join
+        if (resume > 0)
+            $display("macro %0d, capture %0d cycles after rst_n with TCK stopped: %012h", macro, resume,
+                     captured[47:0]);
+        else
+            $display("macro %0d, rst_n %0.1f cycles before the capture: %012h", macro,
+                     (capture_ns - fall_ns) / period_ns, captured[47:0]);
+        if (captured[47:0] !== 48'h0 && captured[47:0] !== expected)
+            fail($sformatf("BIST_STATUS captured %012h near rst_n, expected 0 or %012h", captured[47:0], expected));
+    endtask
+
+    task automatic test_status_reset();
+        logic [63:0] captured;
+        logic [47:0] good;
+        logic [47:0] result;
+        int macro;
+        tap_lock();
+        tap_reset();
+        good = {1'b1, 1'b0, 14'h0, signature_memory[0]};
+        run_bist(6);
+        tap_dr(48, 64'h0, captured, 1'b0);
+        if (captured[47:0] !== good)
+            fail($sformatf("BIST_STATUS reads %012h after a run, expected %012h", captured[47:0], good));
+
+        // Each try needs a whole BIST run, so one bench run takes every fourth offset and the seed
+        // picks which.
+        for (int ahead = seed % 4; ahead <= 47; ahead += 4)
+            status_try(6, good, ahead, 0);
+        for (int resume = 100; resume <= 1100; resume += 500)
+            status_try(6, good, 0, resume);
+
+        // a faulty macro from +sram_fault reads its own result
+        read_faults();
+        if (fault_count > 0) begin
+            macro = fault_macro[0];
+            run_bist(macro);
+            tap_dr(48, 64'h0, captured, 1'b0);
+            result = captured[47:0];
+            if (result[47:46] !== 2'b11)
+                fail($sformatf("faulty macro %0d: BIST_STATUS reads %012h", macro, result));
+            status_try(macro, result, 20, 0);
+            status_try(macro, result, 0, 600);
+        end
+        tap_busy = 1'b0;
+        expect_idle("at the end");
     endtask
 
     // MAIN
@@ -1286,7 +1643,12 @@ module elorn_esu_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
-        watchdog_us = test_name == "tap" || test_name == "tapreset" ? 200 : 100;
+        if (test_name inside {"tap", "tapreset"})
+            watchdog_us = 500;
+        else if (test_name inside {"tapupdate", "statusreset"})
+            watchdog_us = 300;
+        else
+            watchdog_us = 100;
         fork
             begin
                 #(watchdog_us * 1000.0);
@@ -1339,9 +1701,18 @@ module elorn_esu_tb;
             "backtoback": test_back_to_back();
             "resets":     test_resets();
             "registers":  test_registers();
-            "tap":        test_tap();
-            "tapreset":   test_tap_reset();
+            // The update-edge and status-across-reset cases ride on the TAP runs, for the same reason
+            "tap":        begin
+                              test_tap();
+                              test_tap_update();
+                          end
+            "tapreset":   begin
+                              test_tap_reset();
+                              test_status_reset();
+                          end
             "bistfault":  test_bist_fault();
+            "tapupdate":  test_tap_update();
+            "statusreset": test_status_reset();
             default:      fail({"unknown test ", test_name});
         endcase
 

@@ -31,8 +31,9 @@ switch $::esu_mode {
         set_case_analysis 1 [get_ports test_mode]
     }
     capture {
-        # Capture pulses with the scan enable low
-        set_case_analysis 0 [get_ports scan_en]
+        # Capture leaves the scan enable free with its 40% input delay, so that its changes are timed
+        # for setup and hold at every scan flop and clock gate, and both the capture and the shift
+        # paths at the test period
         # Test mode selects clk at the clock mux
         set_case_analysis 1 [get_ports test_mode]
     }
@@ -41,10 +42,10 @@ switch $::esu_mode {
         set_case_analysis 0 [get_ports test_mode]
         # The flow's wire estimate leaves out the vias of a routed net, which grow with its fanout
         set_max_fanout 24 [current_design]
-        # The enable changes only while the tester holds the clock, and the sign-off modes hold it
-        # constant, so its tree gets one shift period and no hold repair
-        set_max_delay 10000 -from [get_ports scan_en]
-        set_false_path -hold -from [get_ports scan_en]
+        # The capture mode times the enable at the test period: 10,000 ps less its 40% input delay
+        # leaves 6,000 ps, which bounds it here on top of this mode's input delay. Its hold is the
+        # capture mode's, so repair sees it.
+        set_max_delay 6000 -from [get_ports scan_en]
     }
     default {
         error "elorn_esu.sdc: unknown mode $::esu_mode"
@@ -140,8 +141,9 @@ if {!$test_clock} {
     # Asynchronous crossing, bounded above
     set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-    # BIST done enters tck through a synchronizer and the BIST results are stable once done is seen,
-    # so one clk period bounds them and hold has no meaning
+    # BIST done enters tck through a synchronizer, and the BIST results change only at a start, which
+    # clears done first: they hold from done until the next start, through rst_n, so they are stable
+    # while the synchronized done is seen. One clk period bounds them and hold has no meaning
     set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
     # Asynchronous crossing, bounded above
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

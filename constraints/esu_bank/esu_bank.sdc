@@ -26,8 +26,8 @@ switch $::esu_mode {
         set_case_analysis 1 [get_ports test_mode]
     }
     capture {
-        # Capture pulses with the scan enable low
-        set_case_analysis 0 [get_ports scan_en]
+        # Capture leaves the scan enable free with its input delay below, so that its changes are
+        # timed for setup and hold at every scan flop and clock gate
         # Scan runs in test mode
         set_case_analysis 1 [get_ports test_mode]
     }
@@ -38,10 +38,10 @@ switch $::esu_mode {
         # a 57-load net in the pass stage read 107 ps of slew over its estimate in run B9. Repair
         # splits such nets before routing.
         set_max_fanout 24 [current_design]
-        # The enable changes only while the tester holds the clock, and the sign-off modes hold it
-        # constant, so its tree gets one shift period and no hold repair
-        set_max_delay 10000 -from [get_ports scan_en]
-        set_false_path -hold -from [get_ports scan_en]
+        # The capture mode times the enable at the test period: 10,000 ps less its input delay there
+        # leaves 5,850 ps, which bounds it here on top of this mode's input delay. Its hold is the
+        # capture mode's, so repair sees it.
+        set_max_delay 5850 -from [get_ports scan_en]
     }
     default {
         error "esu_bank.sdc: unknown mode $::esu_mode"
@@ -108,10 +108,13 @@ set_input_delay {*}$bank_clock -min -50 $ring_inputs
 set_output_delay {*}$bank_clock -min -20 $ring_outputs
 
 # SCAN
-# scan_in comes from the top's lockup latch at the clock pin, open while clk is low: 60 ps through the
-# latch and 40 ps of wire after the falling edge, doubled for margin.
-set_input_delay {*}$bank_clock -clock_fall -max 200 [get_ports scan_in*]
-set_input_delay {*}$bank_clock -clock_fall -min -50 [get_ports scan_in*]
+# scan_in comes straight from the top's scan_in pin through its input buffer, with no register or
+# latch between: the tester's 40% of the period outside the top and 150 ps of buffer and wire to the
+# bank pin. Its minimum is the spine inputs' -20 ps, since the pin's minimum of 0 is taken at the
+# top's mean clock arrival.
+set scan_budget [expr {0.4 * $clk_period + 150}]
+set_input_delay {*}$bank_clock -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$bank_clock -min -20 [get_ports scan_in*]
 
 # scan_out leaves the bank's own lockup latch for a top flop within 30 um (20 ps of wire and 25 ps
 # of setup).
@@ -119,8 +122,8 @@ set_output_delay {*}$bank_clock -max 150 [get_ports scan_out*]
 set_output_delay {*}$bank_clock -min 0 [get_ports scan_out*]
 
 # TEST CONTROLS
-# scan_en and test_mode come from the top's pins through its buffer tree: 377 ps outside the top
-# (40% of the period) and 150 ps of tree, rounded to 550 ps.
+# scan_en and test_mode come from the top's pins through its buffer tree: 40% of the period outside
+# the top and 150 ps of tree. The minimum is the spine inputs' -20 ps, as for scan_in.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$bank_clock -max 550 $test_inputs
-set_input_delay {*}$bank_clock -min -50 $test_inputs
+set_input_delay {*}$bank_clock -max $scan_budget $test_inputs
+set_input_delay {*}$bank_clock -min -20 $test_inputs

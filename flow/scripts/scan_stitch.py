@@ -394,13 +394,17 @@ def plan(data):
     chains = len(flat)
     pins = [data["bank_scan_out"][chain]["xy"] for chain in range(chains)]
 
-    # The TCK branch follows bank 0's first chain, whose closing latch lets the falling-edge TDO flop
+    # The TCK branch follows bank 0's first chain, whose closing latch lets the falling-edge flops
     # lead it as a full stage, and ends on a latch of its own ahead of chain 0's clk flops
     tck_points = numpy.array([[flop["x"], flop["y"]] for flop in tck], dtype=float)
     tck_order = []
     if tck:
         falling_tck = [index for index in range(len(tck)) if tck[index]["edge"] == "fall"]
         rising_tck = [index for index in range(len(tck)) if tck[index]["edge"] != "fall"]
+        # The falling-edge flops (TDO and the update registers) lead, routed from bank 0's pin
+        if falling_tck:
+            path = route_region(tck_points[falling_tck], None, pins[0], None)
+            falling_tck = [falling_tck[index] for index in path]
         start = tck_points[falling_tck[-1]] if falling_tck else numpy.array(pins[0], dtype=float)
         grown = route_region(tck_points[rising_tck], None, start, None, bool(falling_tck)) if rising_tck else []
         tck_order = falling_tck + [rising_tck[index] for index in grown]

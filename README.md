@@ -23,6 +23,11 @@ sign-off, and took every earlier stage from D2, a clean rebuild from an empty fo
 whose inputs to those stages are the same. D3 itself is not a rebuild from an empty folder.
 Records: runs/closure.rst, section Run D3.
 
+The RTL and constraints after release 1.1 mend the TAP's update edge and the BIST results across
+`rst_n`, time `scan_en` in the capture mode and rebase the bank's `scan_in` budget (section RTL
+freeze). Run E1 lays them out from an empty folder. Until it is signed off, the figures below are
+release 1.1's and do not describe the current RTL.
+
 Run D2 (13fc037) is that clean rebuild. Its bank gives **SIGNOFF PASS** (also under `--release`),
 and its top **SIGNOFF FAIL** on `clocks`: one port register 64.0 ps from the port registers' mean
 at SS against 47.2, with flat skew 147.1 ps and flat setup -22.8 ps, because routing moved the
@@ -38,9 +43,28 @@ D1). C4, C5 and C6 are recorded in the sections of their names.
 
 ## RTL freeze
 
-The RTL is frozen at commit b10f8c3, and no RTL change has been made since. The column 2 aligners'
-setup miss, once read as needing a pipeline register, comes from the clock balance between the
-bank columns (runs/closure.rst, section Clock balance between columns).
+The RTL was frozen at commit b10f8c3. The column 2 aligners' setup miss, once read as needing a
+pipeline register, comes from the clock balance between the bank columns (runs/closure.rst,
+section Clock balance between columns).
+
+The first change since mends two faults of the BIST control path, both laid out again from an
+empty folder in run E1 rather than by an ECO on D3's database, which no longer exists:
+
+- `rtl/esu_tap.sv`: Update-IR, Update-DR and Test-Logic-Reset load the instruction, the macro
+  select and the start toggle on the falling edge of TCK, as IEEE 1149.1 has it. Before, the start
+  toggle flipped on the rising edge that leaves Update-DR, so a TCK stopped low after Update-DR
+  started no run, and an update that fell during `rst_n` started one at the next rising edge. The
+  falling-edge flops lead chain 0's TAP part (`flow/scripts/scan_stitch.py`).
+- `rtl/esu_mbist.sv`: the BIST results (fail, address, bit, MISR) clear only at a start. Before,
+  `rst_n` cleared them while the TCK side still saw done, and BIST_STATUS read done with signature
+  `FFFF_FFFF`.
+
+The bench answers both with the cases of `test=tap` and `test=tapreset` (tasks `test_tap_update`
+and `test_status_reset`), which fail on the RTL before the change (12 and 13 errors) and pass
+after it. The constraints changed with them: the capture mode at both levels leaves `scan_en`
+free with its 40% input delay, so that its setup and hold are timed at every scan flop and clock
+gate, and the bank's `scan_in` budget counts from the rising edge, from the top's scan budget and
+its input buffer, as no latch sits ahead of a bank chain.
 
 ## Outline
 
