@@ -55,3 +55,4 @@ elorn_esu,cts,0.0055,,0.0445,,,,13fc037 (run D2 at the tree; flat func with plac
 elorn_esu,finish,0.0080,,0.0047,0,0,9285,13fc037 (run D2, clean rebuild with the new bank tree and SLVT trunk; both ECO rounds routed all nets from the guides; sign-off SIGNOFF FAIL on clocks (port_skew, one port register, 64.0 ps against 47.2); flat insertion 435.4 to 582.5 ps SS, skew 147.1, flat setup -22.8)
 esu_bank,finish,0.0253,,0.0111,0,0,4354,720f53b (run D3 on D2's build folder; ECO nothing to repair; GDS equal to D2's; sign-off SIGNOFF PASS 29; --release SIGNOFF PASS 29)
 elorn_esu,finish,0.0131,,0.0040,0,0,9199,720f53b (run D3 on D2's build folder: ECO rounds redone with the register group trim (west +5 stages, column 0 +1); --release SIGNOFF PASS 30; flat insertion 492.5 to 578.4 ps SS, skew 85.9 SS / 69.7 TT / 62.7 FF, flat setup +13.1, hold +4.0; own checks pass)
+esu_bank,finish,0.0253,,0.0111,0,0,4354,6e0bea1 (run D4, clean rebuild at 14 threads; byte-identical to D2; --release SIGNOFF PASS 29; top sign-off lost with the machine)
