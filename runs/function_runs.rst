@@ -155,8 +155,11 @@ specification:
   reset that catches a sum in the first stage, and then only in ``res_data``, ``res_flags`` and
   ``res_ctx`` while ``res_valid`` is low, which the interface leaves free.
 - ``check_read`` of bank 2's engine without its restart (top 110). It can keep one read across a
-  restart. A start comes only when all six engines are done, so no read is in flight, and a reset
-  of two cycles or more clears it before the fail or done registers take it.
+  restart. A start comes only when all six engines are done, so no read is in flight. Since the
+  results clear only at a start, the read kept across a reset can set fail in the results of the
+  stopped run, but the reset has cleared done, so BIST_STATUS reads zeros, and the next start
+  clears fail before any done. The draw at 8cb46c7 still finds it (28 of 30 and 18 of 20 at the
+  top, 29 of 30 and 20 of 20 in the bank, ``make check-mutants``).
 - Restore index of set 1, segment 2 (bank 20). The stuck bit reads index 0 as 2, so restore step 0
   loads segment 2 with the word at 4c, and step 2 loads the right word two cycles later. Nothing
   reads the set in between, because its first deposit comes three cycles after step 3 and no
@@ -171,6 +174,45 @@ sign-off measures them (4.5 s and 3.7 s on 13fc037, and the figure moved by up t
 our runs). The throughput and latency figures are unchanged. Sign-off's gate-level simulation
 runs this bench on run D2's synthesized and final netlists and passes at both levels (24 of 24
 items each; runs/closure.rst, section Clean rebuild D2).
+
+TAP update edge and BIST results across rst_n
+---------------------------------------------
+
+The RTL up to 6e0bea1 had two faults in the BIST control path. The start toggle flipped on the rising edge of TCK that leaves Update-DR, so a TCK
+stopped low after Update-DR started nothing, and an update that fell during ``rst_n`` started a
+run at the next rising edge, after the reset. And ``rst_n`` cleared the BIST results a few clk
+cycles after done, while the TCK side still saw done through its synchronizer, so a capture in
+that window read done with signature ``FFFF_FFFF``.
+
+The bench carries both as new cases in existing runs, since sign-off takes twelve runs at most:
+``test_tap_update`` at the end of ``test=tap`` and ``test_status_reset`` at the end of
+``test=tapreset``. Run on their own (``+test=tapupdate``, ``+test=statusreset``) against the RTL
+before 8cb46c7 they fail::
+
+    ERROR at cycle 1401: no BIST start within 200 cycles of Update-DR with TCK stopped (macro 0)
+    ERROR at cycle 82410: BIST started from an Update-DR 900 cycles before rst_n rose
+    BENCH FAIL (12 errors)
+    ERROR at cycle 22338: BIST_STATUS captured 8000ffffffff near rst_n, expected 0 or 80007783020f
+    BENCH FAIL (13 errors)
+
+and pass on 8cb46c7. ``test_tap_update`` stops TCK low in Update-DR at ten phases against clk:
+``op_ready`` falls at the fourth rising edge of clk after the falling TCK edge at every phase and
+stays low for 5,136 cycles, the run completing with TCK stopped. It also puts the update 900
+cycles before the end of a 2,000-cycle ``rst_n``, and twice with a slow TCK that keeps running,
+and no run follows. ``test_status_reset`` pulses ``rst_n`` at offsets of 0 to 47 clk cycles
+before the capture, every fourth offset in one run (the seed picks the phase), and with TCK
+stopped in Capture-DR over the reset, and accepts zeros or the run's own good result. Before the
+change offsets 5 to 44 read ``8000_FFFF_FFFF``. With a stuck cell injected by hand the capture
+reads the run's own result.
+
+The start now comes half a TCK period earlier, inside the bench's ``tap_dr``, so
+``test_tap_reset`` and ``test_bist_fault`` read op_ready's low time from its own fall
+(``ready_low_since``) instead of from the return of ``tap_dr``; they read 5,118 and 5,119 cycles
+against the 5,120 bound before that, and the gate-level bench counts the same way.
+
+Coverage at 8cb46c7 reads 99.8% of lines and 99.1% of branches at the top and 99.5% and 98.5% in
+the bank. The twelve runs take 12.5 s at the top and 10.0 s for the bank, as sign-off measured
+them on a machine shared with a flow run.
 
 Not run
 -------

@@ -101,6 +101,20 @@ module elorn_esu_gate_tb;
         end
     end
 
+    // READY WATCH
+    // The run starts at the falling edge of TCK in Update-DR, inside tap_dr, so the stall is
+    // counted from op_ready's own fall
+    int   cycle = 0;
+    int   ready_fell = 0;
+    logic ready_before = 1'b0;
+
+    always @(negedge clk) begin
+        cycle++;
+        if (ready_before === 1'b1 && op_ready === 1'b0)
+            ready_fell = cycle;
+        ready_before = op_ready;
+    end
+
     // INPUTS
     task automatic idle_inputs();
         op_valid = 1'b0;
@@ -293,6 +307,7 @@ module elorn_esu_gate_tb;
             fail($sformatf("BIST not done after %0d cycles", stalled));
             return;
         end
+        stalled = cycle - ready_fell;
         if (stalled < BIST_OPERATIONS)
             fail($sformatf("op_ready low for only %0d cycles during BIST", stalled));
         $display("op_ready low for %0d cycles during BIST", stalled);
