@@ -24,15 +24,15 @@ esu_bank,bench_random_elements_per_100_cycles,465
 esu_bank,bench_result_latency_cycles,93
 esu_bank,bench_segment_elements_per_100_cycles,400
 esu_bank,bench_spread_elements_per_100_cycles,800
-esu_bank,cell_area_um2,4435.82
+esu_bank,cell_area_um2,4350.57
 esu_bank,core_area_um2,11371.8
 esu_bank,die_area_um2,11842.3
 esu_bank,excepted_endpoints,0
-esu_bank,exceptions,6
-esu_bank,hold_slack_ns,0.015805
+esu_bank,exceptions,5
+esu_bank,hold_slack_ns,0.014149
 esu_bank,period_ns,0.943
-esu_bank,power_mw,20.6141
-esu_bank,setup_slack_ns,0.00658
-esu_bank,synth_cells,29388
-esu_bank,timed_endpoints,25508
-esu_bank,wire_length_um,214089
+esu_bank,power_mw,20.3543
+esu_bank,setup_slack_ns,0.01008
+esu_bank,synth_cells,29378
+esu_bank,timed_endpoints,28572
+esu_bank,wire_length_um,214452
