@@ -25,8 +25,11 @@ Records: runs/closure.rst, section Run D3.
 
 The RTL and constraints after release 1.1 mend the TAP's update edge and the BIST results across
 `rst_n`, time `scan_en` in the capture mode and rebase the bank's `scan_in` budget (section RTL
-freeze). Run E1 lays them out from an empty folder. Until it is signed off, the figures below are
-release 1.1's and do not describe the current RTL.
+freeze). Run E1 laid them out from an empty folder at 8cb46c7: its bank gives **SIGNOFF PASS**
+(28 checks, which wrote the bank's record), and its top was lost with its machine during global
+routing. Run E2 lays both levels out again from an empty folder at 2d1eecd, whose layout inputs
+are E1's (runs/closure.rst, sections Run E1 and Run E2). Until the top is signed off, the figures
+below are release 1.1's and do not describe the current RTL.
 
 Run D2 (13fc037) is that clean rebuild. Its bank gives **SIGNOFF PASS** (also under `--release`),
 and its top **SIGNOFF FAIL** on `clocks`: one port register 64.0 ps from the port registers' mean
@@ -48,7 +51,7 @@ pipeline register, comes from the clock balance between the bank columns (runs/c
 section Clock balance between columns).
 
 The first change since mends two faults of the BIST control path, both laid out again from an
-empty folder in run E1 rather than by an ECO on D3's database, which no longer exists:
+empty folder (runs E1 and E2) rather than by an ECO on D3's database, which no longer exists:
 
 - `rtl/esu_tap.sv`: Update-IR, Update-DR and Test-Logic-Reset load the instruction, the macro
   select and the start toggle on the falling edge of TCK, as IEEE 1149.1 has it. Before, the start
@@ -212,8 +215,9 @@ own checks):
 Release 1.1 is commit 720f53b: the RTL of b10f8c3, the bank tree of SLVT buffers, the SLVT trunk
 and the ECO step with the register group trim, as run D3 was built and signed off with. Its layout
 is run D3's. `signoff run --release` gives SIGNOFF PASS for both levels on D3, every own check
-passes, and CI passed on a clean clone of 720f53b. The commits after it change records and
-documents only. It is released with the open items above.
+passes, and CI passed on a clean clone of 720f53b. The commits after it up to 6e0bea1 change
+records and documents only; 8cb46c7 changes the RTL and constraints (section RTL freeze), which
+release 1.1 does not hold. It is released with the open items above.
 
 ## Release 1.0
 
@@ -232,9 +236,10 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed on a clean clone of 720f53b with an empty HOME in 22.9
-minutes, and on 5df66b2 in 24.9 (on 1fa4c20 in 20.5 minutes, on 13fc037 in 27, on 15 cores shared with flow runs); its lock
-comparison was not applicable in that folder. Later commits are records.
+`scripts/check_floorplan.py`. It passed on a clean clone of 2d1eecd (the RTL and constraints of
+section RTL freeze) with an empty HOME in 46 minutes, at low priority beside a 13-thread layout
+run, and earlier on 720f53b in 22.9 minutes and on 5df66b2 in 24.9. Later commits change records
+and documents only.
 
     make signoff
 
