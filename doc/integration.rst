@@ -23,6 +23,12 @@ C4's (``scripts/outline.py`` and ``scripts/scan_chains.py`` on D3), and its
 hand-off build passes its 47 checks.
 Release 1.0 is run C5 at commit e6c4b50.
 
+The RTL and constraints after release 1.1 change the TAP's update edge, the
+BIST results across ``rst_n``, the timing of ``scan_en`` in the capture mode
+and the bank's ``scan_in`` budget. Run E2 lays them out; its bank gives SIGNOFF
+PASS and its top is not yet signed off. Figures in these notes that do not name
+E2 are release 1.1's or older and were not read on the current RTL.
+
 
 Views
 -----
@@ -155,11 +161,19 @@ wire after it inside the block. Until that is fixed, add these differences to
 the model's output arcs, or time the core from the netlist and SPEF.
 
 Each ``scan_in`` port runs through its input buffer straight into its bank's
-chain, and the model times that path with the bank's own arcs and the SDC's
-bound of one shift period, so its setup and hold arcs do not match flat
-timing. On D3 the difference reaches -157.9 ps of setup and +121.3 ps of hold
-at SS on ``scan_in[11]``, and it has not been traced further. The scan inputs
-should therefore be timed from the netlist in the shift mode. The models' clock
+chain, and the top's model times that path with the bank's own arcs. The
+bank's models are checked the same way against the bank's netlist alone with
+its SPEF (``make handoff``, files ``esu_bank_model_vs_flat_*``). On run E2's
+bank, whose ``scan_in`` budget counts from the rising edge, all 298 setup and
+298 hold arcs agree within 0.05 ps at every corner, the four ``scan_in`` arcs
+included, and the clock-to-output arcs are optimistic by up to 20.4 ps at SS
+(``digit[33]``), 13.6 at TT and 10.1 at FF. On D3, whose bank counted
+``scan_in`` from the falling edge, the top model's ``scan_in`` arcs differed
+from flat timing by up to -157.9 ps of setup and +121.3 ps of hold at SS on
+``scan_in[11]``. The top's comparison has not been run on the current
+constraints, which needs the routed top, so it is not shown whether that
+difference is gone. Until it is, time the scan inputs from the netlist in the
+shift mode. The models' clock
 tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``) were not
 checked, and the flat insertion in section Clock should be used instead.
 
@@ -615,8 +629,10 @@ timing over both levels included.
    * - stuck-at coverage
      - Not measured, because no ATPG has been run.
    * - timing models
-     - The outputs are optimistic by up to 74.0 ps at SS on ``scan_out[18]``,
-       and the ``scan_in`` arcs are not traced (section Model accuracy).
+     - The outputs are optimistic by up to 74.0 ps at SS on ``scan_out[18]``
+       (D3). The bank's input arcs, ``scan_in`` included, match the bank's
+       own timing on E2; the top's ``scan_in`` arcs are not yet compared on
+       the current constraints (section Model accuracy).
    * - clean rebuild and release
      - D2 is the clean rebuild from an empty folder, and D3 carries it on in
        the same build folder with the top's ECO rounds redone. Release 1.1 is

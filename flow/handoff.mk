@@ -119,6 +119,18 @@ $(HANDOFF_CHECKS)/model_vs_flat_%.txt: $(HANDOFF)/elorn_esu/elorn_esu_%.lib $(HA
 	    --out $@.part > $(HANDOFF_LOGS)/model_vs_flat_$*.log || { cat $(HANDOFF_LOGS)/model_vs_flat_$*.log; exit 1; }
 	mv $@.part $@
 
+# The bank's model against flat timing of the bank's netlist alone with its parasitics. Its scan_in
+# arcs are the bank's part of the top model's scan_in arcs.
+HANDOFF_BANK_MODEL_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/esu_bank_model_vs_flat_$(corner).txt)
+
+$(HANDOFF_CHECKS)/esu_bank_model_vs_flat_%.txt: $(HANDOFF)/esu_bank/esu_bank_%.lib $(HANDOFF)/esu_bank/esu_bank_%.spef \
+        $(HANDOFF)/esu_bank/esu_bank.v $(HANDOFF)/esu_bank/esu_bank_func.sdc
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_compare.py $(HANDOFF) $* --level esu_bank --sdc $(HANDOFF_VIEW_SDC_esu_bank) \
+	    --work $(HANDOFF_WORK) --out $@.part > $(HANDOFF_LOGS)/esu_bank_model_vs_flat_$*.log \
+	    || { cat $(HANDOFF_LOGS)/esu_bank_model_vs_flat_$*.log; exit 1; }
+	mv $@.part $@
+
 $(HANDOFF_CHECKS)/check_handoff.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_$(level)))
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > $@.part || { cat $@.part; exit 1; }
@@ -127,8 +139,14 @@ $(HANDOFF_CHECKS)/check_handoff.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF
 .PHONY: handoff check-handoff-selftest
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_$(level))) $(HANDOFF_MODEL_CHECKS) \
-        $(HANDOFF_CHECKS)/check_handoff.txt
-	@cat $(HANDOFF_CHECKS)/check_handoff.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_vs_flat_$(corner).log)
+        $(HANDOFF_BANK_MODEL_CHECKS) $(HANDOFF_CHECKS)/check_handoff.txt
+	@cat $(HANDOFF_CHECKS)/check_handoff.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_vs_flat_$(corner).log \
+	    $(HANDOFF_LOGS)/esu_bank_model_vs_flat_$(corner).log)
+
+# The model check must fail on a bank model that lost the pin scan_in[0]
+.PHONY: check-handoff-model-selftest
+check-handoff-model-selftest: $(HANDOFF_VIEWS_esu_bank)
+	bash tests/cases/handoff_model_without_scan_in.sh $(HANDOFF) $(HANDOFF)/model_selftest
 
 # The checker must fail on an abstract that lost a pin: a copy of the bank's views with the LEF
 # pin bist_done deleted

@@ -34,10 +34,10 @@ def output_loads(sdc):
     return loads
 
 
-def model_arcs(path, loads):
+def model_arcs(path, loads, level):
     """{(kind, port, check, related pin, edge): ps}, the larger of the rise and fall values of each arc,
     with the clock tree paths and the combinational arcs apart."""
-    cell = liberty_cell(liberty(path), TOP, path)
+    cell = liberty_cell(liberty(path), level, path)
     arcs, trees, combinational = {}, [], []
     for name, pin in liberty_pins(cell).items():
         for timing in pin.find("timing"):
@@ -62,20 +62,21 @@ def model_arcs(path, loads):
 
 # FLAT
 
-def flat_ports(handoff, corner, sdc, work):
-    output = work / f"flat_ports_{corner}.tsv"
+# The top is timed with every bank instance in its netlist and SPEF; the bank alone, from its own
+def flat_ports(handoff, corner, sdc, work, level):
+    output = work / f"flat_ports_{level}_{corner}.tsv"
     output.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update(
         HANDOFF_LIBERTY=" ".join(str(path) for path in liberty_files(corner)),
-        HANDOFF_NETLISTS=f"{handoff / BANK / BANK}.v {handoff / TOP / TOP}.v",
-        HANDOFF_DESIGN=TOP,
-        HANDOFF_SPEF=str(handoff / TOP / f"{TOP}_{corner}.spef"),
-        HANDOFF_PARTITION=BANK,
-        HANDOFF_PARTITION_SPEF=str(handoff / BANK / f"{BANK}_{corner}.spef"),
+        HANDOFF_NETLISTS=f"{handoff / BANK / BANK}.v" + (f" {handoff / TOP / TOP}.v" if level == TOP else ""),
+        HANDOFF_DESIGN=level,
+        HANDOFF_SPEF=str(handoff / level / f"{level}_{corner}.spef"),
+        HANDOFF_PARTITION=BANK if level == TOP else "",
+        HANDOFF_PARTITION_SPEF=str(handoff / BANK / f"{BANK}_{corner}.spef") if level == TOP else "",
         HANDOFF_SDC=str(sdc),
         HANDOFF_OUT=str(output))
-    with open(work / f"flat_ports_{corner}.log", "w") as log:
+    with open(work / f"flat_ports_{level}_{corner}.log", "w") as log:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], cwd=ROOT,
                                 env=environment, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode or not output.exists():
@@ -97,11 +98,11 @@ def flat_ports(handoff, corner, sdc, work):
 
 # REPORT
 
-def report(corner, model, flat, endpoints, trees, combinational, sources):
+def report(level, corner, model, flat, endpoints, trees, combinational, sources):
     only_model = sorted(set(model) - set(flat))
     only_flat = sorted(set(flat) - set(model))
     both = sorted(set(model) & set(flat))
-    lines = [f"Top model against flat timing, {corner} corner", ""]
+    lines = [f"{level} model against flat timing, {corner} corner", ""]
     lines += [f"{what}: {path}" for what, path in sources]
     lines += ["",
               "Both sides without derates, uncertainty or driving cells, clocks propagated from a source latency",
@@ -143,36 +144,44 @@ def report(corner, model, flat, endpoints, trees, combinational, sources):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Set the top's timing model beside flat timing of both netlists.")
+    parser = argparse.ArgumentParser(description="Set a level's timing model beside flat timing of its netlists "
+                                                 "(the top's with every bank's, or the bank's alone).")
     parser.add_argument("handoff", type=Path, help="the hand-off folder")
     parser.add_argument("corner", choices=["slow", "typical", "fast"])
-    parser.add_argument("--sdc", type=Path, required=True, help="the top's SDC, read in its view mode")
+    parser.add_argument("--level", choices=[TOP, BANK], default=TOP)
+    parser.add_argument("--sdc", type=Path, required=True, help="the level's SDC, read in its view mode")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     handoff = args.handoff.absolute()
     args.work.mkdir(parents=True, exist_ok=True)
 
-    model_path = handoff / TOP / f"{TOP}_{args.corner}.lib"
+    level = args.level
+    model_path = handoff / level / f"{level}_{args.corner}.lib"
     try:
-        missing = [path for path in (model_path, args.sdc, handoff / TOP / f"{TOP}_func.sdc") if not path.exists()]
+        missing = [path for path in (model_path, args.sdc, handoff / level / f"{level}_func.sdc") if not path.exists()]
         if missing:
             raise CompareError(f"missing {', '.join(str(path) for path in missing)}")
-        model, trees, combinational = model_arcs(model_path, output_loads(handoff / TOP / f"{TOP}_func.sdc"))
-        flat, endpoints = flat_ports(handoff, args.corner, args.sdc.absolute(), args.work.absolute())
+        model, trees, combinational = model_arcs(model_path, output_loads(handoff / level / f"{level}_func.sdc"), level)
+        flat, endpoints = flat_ports(handoff, args.corner, args.sdc.absolute(), args.work.absolute(), level)
     except (OSError, ViewError, CompareError) as error:
-        sys.exit(f"handoff_compare: {args.corner}: {error}")
+        sys.exit(f"handoff_compare: {level} {args.corner}: {error}")
 
-    sources = [("model", model_path), ("netlists", f"{handoff / TOP / TOP}.v and {handoff / BANK / BANK}.v"),
-               ("parasitics", f"{TOP}_{args.corner}.spef, and {BANK}_{args.corner}.spef for each bank"),
-               ("constraints", f"{args.sdc} in the view mode")]
-    text, summary, only_model, only_flat = report(args.corner, model, flat, endpoints, trees, combinational, sources)
+    if level == TOP:
+        sources = [("model", model_path), ("netlists", f"{handoff / TOP / TOP}.v and {handoff / BANK / BANK}.v"),
+                   ("parasitics", f"{TOP}_{args.corner}.spef, and {BANK}_{args.corner}.spef for each bank")]
+    else:
+        sources = [("model", model_path), ("netlist", f"{handoff / BANK / BANK}.v"),
+                   ("parasitics", f"{BANK}_{args.corner}.spef")]
+    sources.append(("constraints", f"{args.sdc} in the view mode"))
+    text, summary, only_model, only_flat = report(level, args.corner, model, flat, endpoints, trees, combinational,
+                                                  sources)
     args.out.write_text(text)
-    print(f"{args.corner}: model less flat, ps")
+    print(f"{level} {args.corner}: model less flat, ps")
     print("\n".join(summary))
     print(f"{len(only_model)} arcs only in the model, {len(only_flat)} only in flat timing")
     if only_flat:
-        sys.exit(f"handoff_compare: {args.corner}: the model lacks {len(only_flat)} arcs of flat timing")
+        sys.exit(f"handoff_compare: {level} {args.corner}: the model lacks {len(only_flat)} arcs of flat timing")
 
 
 if __name__ == "__main__":
