@@ -157,6 +157,17 @@ and own checks:
 
 Closed:
 
+- the TAP's update edge and the BIST results across `rst_n` (section RTL freeze): the bench cases
+  `test=tap` and `test=tapreset` fail on the RTL before the change and pass after it; the function
+  and mutant checks pass at both levels on 8cb46c7 (the top's draw 28 of 30 and 18 of 20, the
+  bank's 29 of 30 and 20 of 20), CI passed on 2d1eecd, and the gate-level BIST case passes on
+  E1's synthesized top with its final bank (3d08db8);
+- the bank on the current RTL and constraints: SIGNOFF PASS in runs E1 (28 checks, writing the
+  record) and E2 (29, the record passing with the same figures), with `scan_en` timed in the
+  capture mode (setup +4,625 ps at SS to an SE pin, hold +14.1 ps at FF over all modes) and
+  `scan_in` timed from the rising edge;
+- the bank's timing models against the bank's own timing, at each corner in `make handoff`: every
+  input arc, `scan_in` included, within 0.1 ps on E2 (runs/handoff.rst);
 - both levels signed off: SIGNOFF PASS for `esu_bank` and `elorn_esu` on run D3 under `signoff run
   --release` (release 1.1), and on run C5, each also under `--release` (release 1.0);
 - flat clock insertion and skew, and flat setup and hold, on D3: 492.5 to 578.4 ps and 85.9 ps at
@@ -191,6 +202,13 @@ Closed:
 Open, with the figure and the cause (rows in [signoff/pending](signoff/pending) for the project's
 own checks):
 
+- the top on the current RTL and constraints is not signed off: E1's top was lost with its
+  machine, and E2's top layout was still running when this was written (runs/closure.rst, section
+  Run E2). Its sign-off, flat timing, the gate-level flush and BIST on its final netlists, the
+  hand-off build and the top model's `scan_in` arcs against flat timing wait for it, and every top
+  and flat figure above is release 1.1's;
+- the top's scan stitch on the current RTL plans three hops over 30 um (E1 and E2: chains 0, 9
+  and 14, longest 51.8 um), against one in D3;
 - no rebuild from an empty folder at 720f53b yet: D3 took its stages up to the top's detailed route
   from D2's build folder, built from empty at 13fc037 with the same inputs to those stages. A
   rebuild from empty took 5 hours 40 minutes to the layout in D2, with the two ECO rounds' routes
