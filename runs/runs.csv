@@ -57,4 +57,4 @@ esu_bank,finish,0.0253,,0.0111,0,0,4354,720f53b (run D3 on D2's build folder; EC
 elorn_esu,finish,0.0131,,0.0040,0,0,9199,720f53b (run D3 on D2's build folder: ECO rounds redone with the register group trim (west +5 stages, column 0 +1); --release SIGNOFF PASS 30; flat insertion 492.5 to 578.4 ps SS, skew 85.9 SS / 69.7 TT / 62.7 FF, flat setup +13.1, hold +4.0; own checks pass)
 esu_bank,finish,0.0253,,0.0111,0,0,4354,6e0bea1 (run D4, clean rebuild at 14 threads; byte-identical to D2; --release SIGNOFF PASS 29; top sign-off lost with the machine)
 esu_bank,finish,0.0101,,0.0141,0,0,4351,8cb46c7 (run E1, clean rebuild with the BIST control mends and scan_en timed in capture; ECO nothing to repair; sign-off --record SIGNOFF PASS 28)
-esu_bank,finish,0.0101,,0.0141,0,0,4351,2d1eecd (run E2, clean rebuild of E1's inputs at 13 threads; same figures as E1; sign-off SIGNOFF PASS 29, record passes)
+esu_bank,finish,0.0101,,0.0141,0,0,4351,2d1eecd (run E2, clean rebuild of E1's inputs at 13 threads; same figures as E1; sign-off SIGNOFF PASS 29, record passes; --release SIGNOFF PASS 29)

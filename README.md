@@ -163,7 +163,7 @@ Closed:
   bank's 29 of 30 and 20 of 20), CI passed on 2d1eecd, and the gate-level BIST case passes on
   E1's synthesized top with its final bank (3d08db8);
 - the bank on the current RTL and constraints: SIGNOFF PASS in runs E1 (28 checks, writing the
-  record) and E2 (29, the record passing with the same figures), with `scan_en` timed in the
+  record) and E2 (29, the record passing with the same figures, also under `--release`), with `scan_en` timed in the
   capture mode (setup +4,625 ps at SS to an SE pin, hold +14.1 ps at FF over all modes) and
   `scan_in` timed from the rising edge;
 - the bank's timing models against the bank's own timing, at each corner in `make handoff`: every
