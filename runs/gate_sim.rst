@@ -243,3 +243,22 @@ The run was ``python3 scripts/gate_sim.py scan --level elorn_esu --out
 build/gatesim/latch_delay_scan --jobs 2`` on A6 and B10. The bank's flush and BIST were run with
 every flop and latch delayed and passed (bank flush, BIST on good memories); with only the latches
 delayed they run again in the clean rebuild's ``make signoff``.
+
+Current RTL: the bank's final netlist and the synthesized top (run E2)
+----------------------------------------------------------------------
+
+Run E2 (the RTL with the TAP's falling-edge update registers and the BIST results cleared only at
+a start) had a routed bank and a synthesized top, but no routed top, when these ran in its build
+folder at 02a43c5::
+
+    python3 scripts/gate_sim.py scan --level esu_bank --jobs 1 \
+        --top-netlist build/flow/elorn_esu/results/asap7/elorn_esu/base/1_2_yosys.v --out ...
+    python3 scripts/gate_sim.py bist --jobs 2 \
+        --top-netlist build/flow/elorn_esu/results/asap7/elorn_esu/base/1_2_yosys.v --out ...
+
+The bank's flush passes on its ``6_final.v`` (chains of 763, 763, 762 and 762 flops, the first two
+inverting, as ``scripts/scan_chains.py`` reads them). BIST on the synthesized top with six final
+banks passes: every macro reads done, fail 0 and signature ``7783020f`` on good memories, the
+fault at ``u_bank0*u_sram1``, a7, bit 46 is reported as expected, and ``op_ready`` is low for
+5,135 cycles in each run. The synthesized top has no scan chains, so its flush, and both
+simulations on the routed top's netlist, have not run on the current RTL.
