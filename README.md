@@ -256,8 +256,8 @@ both levels, takes the bank through placement (with the scan stitch), runs
 the placed bank to its floorplan and scan targets with
 `scripts/check_floorplan.py`. It passed on a clean clone of 2d1eecd (the RTL and constraints of
 section RTL freeze) with an empty HOME in 46 minutes, at low priority beside a 13-thread layout
-run, and earlier on 720f53b in 22.9 minutes and on 5df66b2 in 24.9. Later commits change records
-and documents only.
+run, and earlier on 720f53b in 22.9 minutes and on 5df66b2 in 24.9. Later commits change records,
+documents and the hand-off build's model check, which CI does not run.
 
     make signoff
 
