@@ -203,8 +203,9 @@ Open, with the figure and the cause (rows in [signoff/pending](signoff/pending) 
 own checks):
 
 - the top on the current RTL and constraints is not signed off: E1's top was lost with its
-  machine, and E2's top layout was still running when this was written (runs/closure.rst, section
-  Run E2). Its sign-off, flat timing, the gate-level flush and BIST on its final netlists, the
+  machine, and E2's top was in the first of its two ECO rounds, routed with no violation before
+  them (setup -45.2 ps and hold +5.5 ps after the register group trim), when this was written
+  (runs/closure.rst, section Run E2). Its sign-off, flat timing, the gate-level flush and BIST on its final netlists, the
   hand-off build and the top model's `scan_in` arcs against flat timing wait for it, and every top
   and flat figure above is release 1.1's;
 - the top's scan stitch on the current RTL plans three hops over 30 um (E1 and E2: chains 0, 9
