@@ -255,10 +255,10 @@ It runs `signoff run --only lock,design,bench,coverage` and `--only mutants` on
 both levels, takes the bank through placement (with the scan stitch), runs
 `signoff run --early` on the placed bank and on the synthesized top, and holds
 the placed bank to its floorplan and scan targets with
-`scripts/check_floorplan.py`. It passed on a clean clone of 2d1eecd (the RTL and constraints of
-section RTL freeze) with an empty HOME in 46 minutes, at low priority beside a 13-thread layout
-run, and earlier on 720f53b in 22.9 minutes and on 5df66b2 in 24.9. Later commits change records,
-documents and the hand-off build's model check, which CI does not run.
+`scripts/check_floorplan.py`. It passed on a clean clone of 04d3fdc (the RTL and constraints of
+section RTL freeze, with the hand-off build's bank model check) with an empty HOME in 52 minutes,
+and on 2d1eecd in 46, each at low priority beside a 13-thread layout run, and earlier on 720f53b
+in 22.9 minutes and on 5df66b2 in 24.9. Later commits change records and documents only.
 
     make signoff
 
