@@ -235,8 +235,8 @@ Release 1.1 is commit 720f53b: the RTL of b10f8c3, the bank tree of SLVT buffers
 and the ECO step with the register group trim, as run D3 was built and signed off with. Its layout
 is run D3's. `signoff run --release` gives SIGNOFF PASS for both levels on D3, every own check
 passes, and CI passed on a clean clone of 720f53b. The commits after it up to 6e0bea1 change
-records and documents only; 8cb46c7 changes the RTL and constraints (section RTL freeze), which
-release 1.1 does not hold. It is released with the open items above.
+records and documents only; 8cb46c7 changes the RTL and constraints (section RTL freeze) and
+02a43c5 adds the bank model check to the hand-off build, neither of which release 1.1 holds. It is released with the open items above.
 
 ## Release 1.0
 
