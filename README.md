@@ -28,8 +28,10 @@ The RTL and constraints after release 1.1 mend the TAP's update edge and the BIS
 freeze). Run E1 laid them out from an empty folder at 8cb46c7: its bank gives **SIGNOFF PASS**
 (28 checks, which wrote the bank's record), and its top was lost with its machine during global
 routing. Run E2 lays both levels out again from an empty folder at 2d1eecd, whose layout inputs
-are E1's (runs/closure.rst, sections Run E1 and Run E2). Until the top is signed off, the figures
-below are release 1.1's and do not describe the current RTL.
+are E1's: its bank gives **SIGNOFF PASS** (29 checks, also under `--release`), and its top had
+reached the ECO rounds, with no sign-off, when this was written (runs/closure.rst, sections Run E1
+and Run E2). Until the top is signed off, the top and flat figures below are release 1.1's and do
+not describe the current RTL.
 
 Run D2 (13fc037) is that clean rebuild. Its bank gives **SIGNOFF PASS** (also under `--release`),
 and its top **SIGNOFF FAIL** on `clocks`: one port register 64.0 ps from the port registers' mean
