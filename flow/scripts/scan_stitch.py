@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 
 import numpy
@@ -11,6 +12,20 @@ import numpy
 # The specification allows 30 um between scan elements. This script measures between cell origins,
 # which on the bank read up to 0.5 um less than pin to pin; a limit of 28 um left a 34 um hop there.
 HOP_LIMIT = 30.0
+
+# Flops are linked into groups (below) by steps that stay 2 um inside the limit, the margin that
+# the region paths keep for pin-to-pin lengths
+LINK_LIMIT = HOP_LIMIT - 2.0
+
+# A region may give or take a stray group while the flat chain lengths stay within this share of
+# the longest; the specification allows 2%, and the own scan check holds the routed chains to it
+BALANCE_MARGIN = 0.01
+
+# A synchronizer's first stage may feed only its second stage and the next flop's scan input
+# (the crossing check's synchronizer scheme), so no segment ends on one ahead of a lockup latch or a
+# scan_out port. The first stages are the project's esu_sync stage1 registers and the reset
+# pipeline's rst_n_stage1.
+FIRST_STAGE = re.compile(r"(^|[./])(stage1|rst_n_stage1)(\\?\[|\$|$)")
 
 
 # CHAIN TARGETS
@@ -243,6 +258,79 @@ def split_regions(points, pins, targets):
     return regions
 
 
+# LINKED GROUPS
+# Flops whose origins lie within LINK_LIMIT of one another, directly or through other flops, form
+# one group. A path through a set of flops that falls into several groups must make a long hop
+# between them, so each chain's region is made one group and the TAP's flops get a lockup latch
+# between their groups.
+
+def link_groups(points, link):
+    """Groups of points joined by steps of at most link (Manhattan), the largest first."""
+    if not len(points):
+        return []
+    distance = numpy.abs(points[:, None, :] - points[None, :, :]).sum(axis=2)
+    group = -numpy.ones(len(points), dtype=int)
+    count = 0
+    for seed in range(len(points)):
+        if group[seed] >= 0:
+            continue
+        group[seed] = count
+        stack = [seed]
+        while stack:
+            here = stack.pop()
+            joined = numpy.nonzero((distance[here] <= link) & (group < 0))[0]
+            group[joined] = count
+            stack.extend(int(index) for index in joined)
+        count += 1
+    groups = [numpy.nonzero(group == index)[0] for index in range(count)]
+    return sorted(groups, key=lambda members: (-len(members), int(members[0])))
+
+
+def connect_regions(points, regions, flat, link, balance):
+    """The halving of split_regions can leave a few flops of a region beyond a gap that only a long
+    hop crosses (6 flops of chain 9's region in run E2 lay 0.6 um from chain 12's and 51 um from
+    the rest of their own). Such a stray group joins the region that holds the flop nearest to it,
+    if that flop is linked to it and the flat lengths then stay within balance of the longest
+    (the specification allows 2%). A group that stays, as chain 9's would on E2's placement (the
+    lengths would lie 1.07% apart), is crossed by a lockup latch in its region's path. Returns the
+    regions and the flat lengths."""
+    regions = [[int(index) for index in region] for region in regions]
+    flat = list(flat)
+    owner = numpy.empty(len(points), dtype=int)
+    for region, members in enumerate(regions):
+        owner[members] = region
+    tried = set()
+    while True:
+        strays = []
+        for region, members in enumerate(regions):
+            groups = link_groups(points[members], link)
+            for group in groups[1:]:
+                stray = [members[index] for index in group]
+                if (region, tuple(sorted(stray))) not in tried:
+                    strays.append((len(stray), region, stray))
+        if not strays:
+            break
+        _, region, stray = min(strays)
+        tried.add((region, tuple(sorted(stray))))
+        others = numpy.nonzero(owner != region)[0]
+        distance = numpy.abs(points[others][:, None, :] - points[stray][None, :, :]).sum(axis=2)
+        nearest = numpy.unravel_index(int(distance.argmin()), distance.shape)
+        if distance[nearest] > link:
+            continue
+        taker = int(owner[others[nearest[0]]])
+        lengths = list(flat)
+        lengths[region] -= len(stray)
+        lengths[taker] += len(stray)
+        if (max(lengths) - min(lengths)) / max(lengths) > balance:
+            continue
+        leaving = set(stray)
+        regions[region] = [index for index in regions[region] if index not in leaving]
+        regions[taker] += stray
+        owner[stray] = taker
+        flat = lengths
+    return [numpy.array(members) for members in regions], flat
+
+
 # REGION PATHS
 # A region's path runs between two copies of a free node. Their hops cost the wire from the chain's
 # entry and to its scan_out port, and neither is checked unless the entry is a flop, as the TDO flop
@@ -334,6 +422,25 @@ def route_region(points, gates, entry, port, checked_entry=False):
     return [int(index) for index in path[1:-1]]
 
 
+def end_off_first_stage(points, order, names):
+    """Moves a synchronizer's first stage off the end of a segment, to the slot that adds the least
+    length with no hop over the limit, or else one place earlier."""
+    if len(order) < 2 or not FIRST_STAGE.search(names[order[-1]]):
+        return order
+    flop, rest = order[-1], order[:-1]
+    best = None
+    for slot in range(1, len(rest)):
+        left, right = rest[slot - 1], rest[slot]
+        added = hop_length(points, left, flop) + hop_length(points, flop, right) - hop_length(points, left, right)
+        if max(hop_length(points, left, flop), hop_length(points, flop, right)) > HOP_LIMIT - PIN_MARGIN:
+            continue
+        if not FIRST_STAGE.search(names[rest[-1]]) and (best is None or added < best[0]):
+            best = (added, slot)
+    if best is None:
+        return rest[:-1] + [flop, rest[-1]]
+    return rest[:best[1]] + [flop] + rest[best[1]:]
+
+
 # PLAN
 # The segments are grown with each slack and polished, and the draw with the fewest long hops wins
 
@@ -395,19 +502,36 @@ def plan(data):
     pins = [data["bank_scan_out"][chain]["xy"] for chain in range(chains)]
 
     # The TCK branch follows bank 0's first chain, whose closing latch lets the falling-edge flops
-    # lead it as a full stage, and ends on a latch of its own ahead of chain 0's clk flops
+    # lead it as a full stage, and ends on a latch of its own ahead of chain 0's clk flops. Its flops
+    # lie in more than one linked group where placement pulls some of them away (TDO, the start
+    # toggle and the done synchronizer sat 45 um from the rest in run E2). Each group is then a
+    # part of its own, entered across a lockup latch on the TCK branch: its falling-edge flops lead,
+    # and the latch that closes the part before holds that part's last value through the high phase.
     tck_points = numpy.array([[flop["x"], flop["y"]] for flop in tck], dtype=float)
-    tck_order = []
+    tck_names = [flop["name"] for flop in tck]
+    tck_parts = []
     if tck:
-        falling_tck = [index for index in range(len(tck)) if tck[index]["edge"] == "fall"]
-        rising_tck = [index for index in range(len(tck)) if tck[index]["edge"] != "fall"]
-        # The falling-edge flops (TDO and the update registers) lead, routed from bank 0's pin
-        if falling_tck:
-            path = route_region(tck_points[falling_tck], None, pins[0], None)
-            falling_tck = [falling_tck[index] for index in path]
-        start = tck_points[falling_tck[-1]] if falling_tck else numpy.array(pins[0], dtype=float)
-        grown = route_region(tck_points[rising_tck], None, start, None, bool(falling_tck)) if rising_tck else []
-        tck_order = falling_tck + [rising_tck[index] for index in grown]
+        entry = numpy.array(pins[0], dtype=float)
+        remaining = link_groups(tck_points, LINK_LIMIT)
+        while remaining:
+            group = min(remaining, key=lambda members: float(numpy.abs(tck_points[members] - entry).sum(axis=1).min()))
+            remaining = [members for members in remaining if members is not group]
+            falling_tck = [int(index) for index in group if tck[index]["edge"] == "fall"]
+            rising_tck = [int(index) for index in group if tck[index]["edge"] != "fall"]
+            # The hop into a part comes from bank 0's pin or from a latch, so it is not checked
+            if falling_tck:
+                path = route_region(tck_points[falling_tck], None, entry, None)
+                falling_tck = [falling_tck[index] for index in path]
+            start = tck_points[falling_tck[-1]] if falling_tck else entry
+            grown = route_region(tck_points[rising_tck], None, start, None, bool(falling_tck)) if rising_tck else []
+            rising_tck = [rising_tck[index] for index in grown]
+            if rising_tck:
+                rising_tck = end_off_first_stage(tck_points, rising_tck, tck_names)
+            else:
+                falling_tck = end_off_first_stage(tck_points, falling_tck, tck_names)
+            tck_parts.append(falling_tck + rising_tck)
+            entry = tck_points[tck_parts[-1][-1]]
+    tck_order = [flop for part in tck_parts for flop in part]
 
     # Each bank chain keeps the top's scan_in port as its driver, as in the RTL, so a chain is the
     # port, the bank's chain with its own closing latch, then the top flops of its own region. Chain
@@ -416,28 +540,59 @@ def plan(data):
     if tck_order:
         entries[0] = tck_points[tck_order[-1]].tolist()
     targets = [sum(segments[chain]) for chain in range(chains)]
+    regions, flat = connect_regions(points, split_regions(points, pins, targets), flat, LINK_LIMIT, BALANCE_MARGIN)
+    clk_names = [flop["name"] for flop in clk]
+
+    # A group that no linked step reaches from any other region's flops (14 and 2 flops of the
+    # column 2 aligner near the east edge in run E2, 30.6 and 46.2 um from the rest) is crossed by a
+    # lockup latch: the region's path ends on its groups in turn, each entered from a latch that
+    # the stitch places on the last flop before it, and the last goes on to the scan_out port.
     orders = []
-    for chain, members in enumerate(split_regions(points, pins, targets)):
-        path = route_region(points[members], gates[members], entries[chain], data["scan_out"][chain]["xy"])
-        orders.append([int(members[index]) for index in path])
-    hops = [hop_length(points, first, second) for order in orders for first, second in zip(order, order[1:])]
+    for chain, members in enumerate(regions):
+        groups = [members[group] for group in link_groups(points[members], LINK_LIMIT)]
+        parts = []
+        entry, checked = entries[chain], False
+        while groups:
+            if parts:
+                group = min(groups, key=lambda flops: float(numpy.abs(points[flops] - entry).sum(axis=1).min()))
+            else:
+                group = groups[0]
+            groups = [flops for flops in groups if flops is not group]
+            port = data["scan_out"][chain]["xy"] if not groups else None
+            path = route_region(points[group], gates[group], entry, port, checked)
+            parts.append(end_off_first_stage(points, [int(group[index]) for index in path], clk_names))
+            entry = points[parts[-1][-1]]
+        orders.append(parts)
+    if any(len(parts) > 1 for parts in orders):
+        print("scan_stitch: lockup latches across gaps in chains "
+              + ", ".join(f"{chain} ({len(parts) - 1})" for chain, parts in enumerate(orders) if len(parts) > 1))
+    hops = [hop_length(points, first, second) for parts in orders for order in parts
+            for first, second in zip(order, order[1:])]
+    hops += [hop_length(tck_points, first, second) for part in tck_parts for first, second in zip(part, part[1:])]
     print(f"scan_stitch: {sum(hop > HOP_LIMIT for hop in hops)} hops over {HOP_LIMIT:.0f} um, "
           f"{sum(hops):.0f} um in all")
 
     for chain in range(chains):
         bank, index = divmod(chain, len(bank_lengths))
-        order = orders[chain]
+        parts = orders[chain]
+        order = [flop for part in parts for flop in part]
         lines.append(f"chain\t{chain}")
         lines.append(f"in\tscan_in[{chain}]")
         lines.append(f"bank\t{data['banks'][bank]}\t{index}")
         latches = 1
-        longest_hop = longest(points, order, None)
+        longest_hop = max(longest(points, part, None) for part in parts)
         if chain == 0 and tck_order:
-            lines += [f"flop\t{tck[flop]['name']}" for flop in tck_order]
-            lines.append(f"latch\tscan_lockup_tck\ttck")
-            latches += 1
-            longest_hop = max(longest_hop, longest(tck_points, tck_order, None))
-        lines += [f"flop\t{clk[flop]['name']}" for flop in order]
+            for part_index, part in enumerate(tck_parts):
+                lines += [f"flop\t{tck[flop]['name']}" for flop in part]
+                last = part_index == len(tck_parts) - 1
+                lines.append(f"latch\tscan_lockup_tck\ttck" if last else f"latch\tscan_lockup_tck_{part_index}\ttck")
+                latches += 1
+                longest_hop = max(longest_hop, longest(tck_points, part, None))
+        for part_index, part in enumerate(parts):
+            if part_index:
+                lines.append(f"latch\tscan_lockup_gap_{chain}_{part_index}\tclk")
+                latches += 1
+            lines += [f"flop\t{clk[flop]['name']}" for flop in part]
         lines.append(f"out\tscan_out[{chain}]")
         top_flops = len(order) + (len(tck_order) if chain == 0 else 0)
         report["chains"].append({
