@@ -481,14 +481,23 @@ adds the ``scan_in`` buffer itself where none is there. In C4 each of the 24
 ``scan_in`` ports drives its bank's ``scan_in`` pin through one buffer, 21 of
 them the stitch's (``input_scan_<n>``).
 
-Chain 0's top part begins with the TAP's flops (68 in C4), the falling-edge
-flops first (TDO, the instruction, the macro select and the start toggle),
-right behind bank 0's closing latch. A lockup latch on the
-TAP's clock branch (``scan_lockup_tck``) follows them, and then the top's other
-flops. The first falling-edge flop is a full stage although the latch ahead of
-it opens on the same edge, because the latch holds its value through the high phase. That
-rests on the hold check at the falling edge, which sign-off times in shift mode
-(+15.2 ps at FF in C4).
+Chain 0's top part begins with the TAP's 68 flops, right behind bank 0's
+closing latch, and a lockup latch on the TAP's clock branch
+(``scan_lockup_tck``) follows them, and then the top's other flops. The TAP's
+flops run group by group, where placement leaves them more than 28 um apart:
+each group's falling-edge flops (TDO, the instruction, the macro select and the
+start toggle) come first, and a further lockup latch on the TAP's clock branch
+(``scan_lockup_tck_<n>``) closes every group but the last. A falling-edge flop
+after a latch is a full stage although the latch opens on the same edge,
+because the latch holds its value through the high phase. That rests on the
+hold check at the falling edge, which sign-off times in shift mode.
+
+A chain whose top flops include a group more than 28 um from every other flop
+enters that group at the end of the chain across a lockup latch on clk
+(``scan_lockup_gap_<chain>_<n>``). On run E3's placement the TAP's flops form
+two groups, and chain 14 has one such group, so chain 0 holds three lockup
+latches, chain 14 two and every other chain one (the bank's). The table below
+is from run C4, which had neither the second TAP latch nor the gap latch.
 
 The hand-off files give each chain's elements in order from ``scan_in``, by
 instance and cell, with the inversion at each element's scan input. The table

@@ -382,7 +382,8 @@ zero), and the chains exist from stitching on. Chain 4b+i runs as follows:
 2. Through that chain, which ends on a lockup latch inside the bank.
 3. Through top flops drawn from the bank's region to ``scan_out[4b+i]``. In
    chain 0 the TAP's flops come first, followed by a lockup latch on the TCK
-   branch.
+   branch. Where a chain's top flops lie in groups that no hop of 30 um joins,
+   a lockup latch sits ahead of each further group.
 
 A lockup latch sits wherever a chain crosses between partitions, into the top,
 or between clock branches. The four chains of a bank have equal lengths, and
@@ -401,16 +402,31 @@ stay equal. At the top the hop out of a bank is exempt, because the bank's chain
 ends on its lockup latch, so a chain's top flops need not lie beside its bank.
 The top's flops are halved along the longer side of their spread, and the
 chains by their bank pins along the same side, until each chain has a compact
-region of exactly its length. Each region's path is then grown and improved by
-reversing and moving short runs, with a hop over 30 um priced far above any
-length saved. Chain 0's top part begins with the TAP's flops, the
-falling-edge TDO flop first, right after bank 0's closing latch, and a lockup
-latch on the TCK branch follows them. Lockup latches are DLLx1, open while
-their clock is low. The bank's closing latch holds its last flop's value
-through the high phase, so the TDO flop after it is a full stage, provided
-its hold check at the falling edge is met, which sign-off times in shift
-mode. Every flop is an SDFH or SDFL with
-QN only, so a chain inverts once per flop.
+region of exactly its length. Flops whose origins lie within 28 um of one
+another, directly or through other flops, form a linked group. The halving can
+leave a few flops of a region beyond a gap, in a group of their own; such a
+group joins the region that holds the flop nearest to it, if that flop is
+within 28 um and the chains' lengths then stay within 1% of each other. A
+region's path is grown from its largest group and improved by reversing and
+moving short runs, with a hop over 30 um priced far above any length saved.
+Any group that the region still holds, which placement has left more than
+28 um from every other flop, follows at the end of the path, entered across a
+lockup latch on clk that the stitch places on the last flop before it.
+
+Chain 0's top part begins with the TAP's flops, right after bank 0's closing
+latch, and a lockup latch on the TCK branch follows them. Placement pulls some
+TAP flops (TDO, the start toggle and the done synchronizer) toward the ports and
+the BIST control, away from the rest, so the TAP's flops are also taken group
+by group: each group's falling-edge flops first, then its rising-edge flops,
+and a lockup latch on the TCK branch between groups. No part of a chain ends on
+a synchronizer's first stage ahead of a latch or a ``scan_out`` port, since
+that stage may feed only its second stage and the next flop's scan input.
+
+Lockup latches are DLLx1, open while their clock is low. A latch after a
+rising-edge flop holds that flop's value through the high phase, so a
+falling-edge flop after it is a full stage, provided its hold check at the
+falling edge is met, which sign-off times in shift mode. Every flop is an SDFH
+or SDFL with QN only, so a chain inverts once per flop.
 
 BIST
 ~~~~
