@@ -46,6 +46,13 @@ switch $::esu_mode {
         # leaves 6,000 ps, which bounds it here on top of this mode's input delay. Its hold is the
         # capture mode's, so repair sees it.
         set_max_delay 6000 -from [get_ports scan_en]
+        # The TAP's falling-edge flops take clk's falling edge in test mode, so the capture mode
+        # gives the enable half the test period less its input delay, 1,000 ps, less the flops'
+        # setup and the uncertainty: about 900 ps from the pin to their SE pins. Here the bound
+        # counts this mode's 377 ps input delay and no clock latency, which leaves the path
+        # 1,150 - 377 - setup, about 730 ps, some 170 ps short of the capture mode's.
+        set_max_delay 1150 -ignore_clock_latency -from [get_ports scan_en] \
+            -to [all_registers -edge_triggered -fall_clock tck]
     }
     default {
         error "elorn_esu.sdc: unknown mode $::esu_mode"

@@ -151,6 +151,7 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set handle [open $plan_file]
 set stitched 0
 set latches 0
+set named_latches [dict create]
 set previous NULL
 set previous_xy {0 0}
 while {[gets $handle line] >= 0} {
@@ -194,7 +195,8 @@ while {[gets $handle line] >= 0} {
             incr stitched
         }
         latch {
-            # A second pass keeps the latches of the first
+            # A second pass keeps the latches of the first that its plan names again
+            dict set named_latches $name 1
             set latch [$block findInst $name]
             if {$latch eq "NULL"} {
                 set clock [expr {[lindex $fields 2] eq "tck" ? $tck_net : $clk_net}]
@@ -250,6 +252,25 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
+
+# A lockup latch that an earlier pass made and this plan no longer names leaves the layout: its D
+# pin still sits on the functional net of the element that it followed, and its Q net drives no
+# chain. Every lockup latch that the stitch makes is named scan_lockup_*.
+set dropped {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "scan_lockup_*" $name] && ![dict exists $named_latches $name]} {
+        lappend dropped $inst
+    }
+}
+foreach inst $dropped {
+    set q [[$inst findITerm Q] getNet]
+    puts "scan_stitch: lockup latch [$inst getName] is not in this plan and is removed"
+    odb::dbInst_destroy $inst
+    if {$q ne "NULL" && [llength [$q getITerms]] == 0 && [llength [$q getBTerms]] == 0} {
+        odb::dbNet_destroy $q
+    }
+}
 
 # Buffers that repair put on the old chain nets are left without a load, and go with their nets
 set removed 0
