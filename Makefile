@@ -78,6 +78,10 @@ own-checks:
 	openroad -python -exit scripts/scan_chains.py esu_bank $(BANK_FINAL) --out $(BANK_RESULTS)/scan_chains.json || status=1; \
 	openroad -python -exit scripts/scan_chains.py elorn_esu $(TOP_FINAL) --bank-chains $(BANK_RESULTS)/scan_chains.json \
 	    --out $(TOP_RESULTS)/scan_chains.json || status=1; \
+	openroad -python -exit scripts/scan_chains.py elorn_esu $(TOP_RESULTS)/3_place.odb --bank-chains $(BANK_RESULTS)/scan_chains.json \
+	    --out $(CHECKS)/scan_chains_placed.json || status=1; \
+	bash tests/cases/scan_stray_latch.sh $(TOP_RESULTS)/3_place.odb $(VIEWS)/esu_bank_scan_stitch.json \
+	    $(BANK_RESULTS)/scan_chains.json $(CHECKS)/scan_stray_latch || status=1; \
 	python3 scripts/gate_sim.py all --out $(BUILD)/gatesim/final || status=1; \
 	python3 scripts/flat_timing.py --jobs 3 --out $(BUILD)/flat_timing || status=1; \
 	openroad -python -exit scripts/check_physical.py --out $(CHECKS)/physical.json || status=1; \

@@ -412,6 +412,10 @@ moving short runs, with a hop over 30 um priced far above any length saved.
 Any group that the region still holds, which placement has left more than
 28 um from every other flop, follows at the end of the path, entered across a
 lockup latch on clk that the stitch places on the last flop before it.
+Since the latches that a plan needs depend on placement, each pass keeps only
+the latches that its own plan names and removes any other ``scan_lockup_*``
+latch, and ``scripts/scan_chains.py`` fails a placed or routed level that holds
+a lockup latch on no chain.
 
 Chain 0's top part begins with the TAP's flops, right after bank 0's closing
 latch, and a lockup latch on the TCK branch follows them. Placement pulls some
@@ -633,6 +637,10 @@ registers follow a latch on clk at the end of chain 0. A top chain's registers
 are drawn from its bank's region, and the few hops between tap regions get
 hold buffers. The hold cuts between tck and clk apply in func and mbist only,
 so in shift and capture, where the TAP runs on clk, those paths are timed.
+In capture the TAP's falling-edge flops take ``scan_en`` at clk's falling
+edge, half a test period after its launch, so the enable has 1,000 ps less its
+input delay to reach their SE pins; the flow's constraints bound that path
+tighter than the rest of the enable's tree.
 
 Timing is closed for setup at SS (0.63 V, 100 C) and for hold at both SS and FF,
 with ASAP7's one set of extraction rules, 5% OCV, 30 ps of setup uncertainty

@@ -536,6 +536,12 @@ def main():
         detail += f", first missed {missed[0]}"
     report.item("every scan flop on a chain", not missed and not twice,
                 f"{twice[0]} is on two chains" if twice else detail)
+    # A lockup latch serves only on a chain; one that a stitch pass left behind sits on no chain
+    latches = [inst.getName() for inst in block.getInsts() if cell_kind(inst) == "latch"]
+    stray = [name for name in latches if (name, None) not in seen]
+    report.item("every lockup latch on a chain", not stray,
+                f"{len(latches) - len(stray)} of {len(latches)} lockup latches on a chain"
+                + (f", {len(stray)} on none: {', '.join(stray)}" if stray else ""))
     if partitions and handoff is not None:
         wanted = {(inst.getName(), index) for inst in partitions for index in range(len(handoff["chains"]))}
         used = {key for key in seen if key[1] is not None}
