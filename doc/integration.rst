@@ -25,9 +25,12 @@ Release 1.0 is run C5 at commit e6c4b50.
 
 The RTL and constraints after release 1.1 change the TAP's update edge, the
 BIST results across ``rst_n``, the timing of ``scan_en`` in the capture mode
-and the bank's ``scan_in`` budget. Run E2 lays them out; its bank gives SIGNOFF
-PASS and its top is not yet signed off. Figures in these notes that do not name
-E2 are release 1.1's or older and were not read on the current RTL.
+and the bank's ``scan_in`` budget. Run E2 laid them out; its bank gives SIGNOFF
+PASS and its top SIGNOFF FAIL (the done synchronizer on a chain's end, and
+``scan_en`` into the TAP's falling-edge flops in capture). Run E4 lays the top
+out again on the mended stitch and constraints and is not yet signed off.
+Figures in these notes that do not name E2 are release 1.1's or older and were
+not read on the current RTL.
 
 
 Views
@@ -170,10 +173,10 @@ included, and the clock-to-output arcs are optimistic by up to 20.4 ps at SS
 (``digit[33]``), 13.6 at TT and 10.1 at FF. On D3, whose bank counted
 ``scan_in`` from the falling edge, the top model's ``scan_in`` arcs differed
 from flat timing by up to -157.9 ps of setup and +121.3 ps of hold at SS on
-``scan_in[11]``. The top's comparison has not been run on the current
-constraints, which needs the routed top, so it is not shown whether that
-difference is gone. Until it is, time the scan inputs from the netlist in the
-shift mode. The models' clock
+``scan_in[11]``. On run E2's routed top, with the bank counting ``scan_in``
+from the rising edge, they differ by up to -349.8 ps of setup and +338.7 ps of
+hold at SS, again on ``scan_in[11]``, so the difference is not the bank's
+budget. Time the scan inputs from the netlist in the shift mode. The models' clock
 tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``) were not
 checked, and the flat insertion in section Clock should be used instead.
 
@@ -640,8 +643,8 @@ timing over both levels included.
    * - timing models
      - The outputs are optimistic by up to 74.0 ps at SS on ``scan_out[18]``
        (D3). The bank's input arcs, ``scan_in`` included, match the bank's
-       own timing on E2; the top's ``scan_in`` arcs are not yet compared on
-       the current constraints (section Model accuracy).
+       own timing on E2; the top's ``scan_in`` arcs differ from flat timing
+       by up to -349.8 ps of setup at SS on E2 (section Model accuracy).
    * - clean rebuild and release
      - D2 is the clean rebuild from an empty folder, and D3 carries it on in
        the same build folder with the top's ECO rounds redone. Release 1.1 is

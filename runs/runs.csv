@@ -58,3 +58,4 @@ elorn_esu,finish,0.0131,,0.0040,0,0,9199,720f53b (run D3 on D2's build folder: E
 esu_bank,finish,0.0253,,0.0111,0,0,4354,6e0bea1 (run D4, clean rebuild at 14 threads; byte-identical to D2; --release SIGNOFF PASS 29; top sign-off lost with the machine)
 esu_bank,finish,0.0101,,0.0141,0,0,4351,8cb46c7 (run E1, clean rebuild with the BIST control mends and scan_en timed in capture; ECO nothing to repair; sign-off --record SIGNOFF PASS 28)
 esu_bank,finish,0.0101,,0.0141,0,0,4351,2d1eecd (run E2, clean rebuild of E1's inputs at 13 threads; same figures as E1; sign-off SIGNOFF PASS 29, record passes; --release SIGNOFF PASS 29)
+elorn_esu,finish,-0.3217,-2.017,0.0100,0,0,9191,2d1eecd (run E2, clean rebuild at 13 threads; func setup +0.0100 at SS; the miss is capture at SS on scan_en into the TAP falling-edge flops; sign-off SIGNOFF FAIL on crossings and slack; routed scan hops over 30 um: 5 in chains 0 9 14)

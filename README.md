@@ -25,13 +25,20 @@ Records: runs/closure.rst, section Run D3.
 
 The RTL and constraints after release 1.1 mend the TAP's update edge and the BIST results across
 `rst_n`, time `scan_en` in the capture mode and rebase the bank's `scan_in` budget (section RTL
-freeze). Run E1 laid them out from an empty folder at 8cb46c7: its bank gives **SIGNOFF PASS**
-(28 checks, which wrote the bank's record), and its top was lost with its machine during global
-routing. Run E2 lays both levels out again from an empty folder at 2d1eecd, whose layout inputs
-are E1's: its bank gives **SIGNOFF PASS** (29 checks, also under `--release`), and its top had
-reached the ECO rounds, with no sign-off, when this was written (runs/closure.rst, sections Run E1
-and Run E2). Until the top is signed off, the top and flat figures below are release 1.1's and do
-not describe the current RTL.
+freeze). Run E2 laid them out from an empty folder at 2d1eecd: its bank gives **SIGNOFF PASS**
+(29 checks, also under `--release`), and its top **SIGNOFF FAIL** on two checks: `crossings`,
+because the stitch ended chain 0's TCK part on the done synchronizer's first stage, and `slack`,
+capture setup -321.7 ps at SS on nine paths from `scan_en` to the TAP's falling-edge flops, which
+the flow's constraints did not bound to the half cycle that the capture mode gives them. Its
+routed top also has five scan hops over 30 um (chains 0, 9 and 14, longest 52.7 um). Every other
+check of its sign-off, flat timing, the gate-level scan flush and BIST and the hand-off build pass
+(runs/closure.rst, section Run E2). The mends are in the stitch (e24c5d1: lockup latches across
+gaps between linked flop groups, no chain part ending on a synchronizer's first stage; ec91172:
+each pass removes the lockup latches that its plan no longer names) and in the flow's constraints
+(ec91172: `scan_en` into the TAP's falling-edge flops bounded by 1,150 ps). Run E4 lays the top
+out on them from synthesis, with E2's bank, and had not finished when this was written; the
+layout that completes the repair is E4's, and it is not yet signed off. Until it is, the top and
+flat figures below are release 1.1's and do not describe the current RTL.
 
 Run D2 (13fc037) is that clean rebuild. Its bank gives **SIGNOFF PASS** (also under `--release`),
 and its top **SIGNOFF FAIL** on `clocks`: one port register 64.0 ps from the port registers' mean
@@ -204,14 +211,23 @@ Closed:
 Open, with the figure and the cause (rows in [signoff/pending](signoff/pending) for the project's
 own checks):
 
-- the top on the current RTL and constraints is not signed off: E1's top was lost with its
-  machine, and E2's top was in the first of its two ECO rounds, routed with no violation before
-  them (setup -45.2 ps and hold +5.5 ps after the register group trim), when this was written
-  (runs/closure.rst, section Run E2). Its sign-off, flat timing, the gate-level flush and BIST on its final netlists, the
-  hand-off build and the top model's `scan_in` arcs against flat timing wait for it, and every top
-  and flat figure above is release 1.1's;
-- the top's scan stitch on the current RTL plans three hops over 30 um (E1 and E2: chains 0, 9
-  and 14, longest 51.8 um), against one in D3;
+- the top on the current RTL and constraints is not signed off. E2's top gives SIGNOFF FAIL on
+  `crossings` (chain 0's TCK part ended on the done synchronizer's first stage) and `slack`
+  (capture setup -321.7 ps at SS, `scan_en` into the TAP's falling-edge flops), with flat timing
+  failing the same nine capture paths (-317.5 ps); its gate-level flush and BIST, the hand-off
+  build and `ir-scaling` pass (runs/closure.rst, section Run E2). The final layout is run E4's
+  (ec91172: the stitch's gap latches and first-stage rule, stale latches removed, `scan_en`
+  bounded into the TAP in the flow), which had not finished when this was written; its sign-off,
+  flat timing, gate-level runs and own checks are still to run, and every top and flat figure
+  above is release 1.1's;
+- scan hops over 30 um: release 1.1 (D3) one of 33.0 um routed in chain 10; E2's routed top five
+  (chain 0 two, longest 45.2 um; chain 9 one, 52.7 um; chain 14 two, longest 46.8 um), from a
+  stitch that reached the TAP's falling-edge flops across a 45 um gap and left stray groups of
+  chains 9 and 14 beyond gaps. The stitch of e24c5d1 plans none on E3's placement and the check
+  on E3's placed top reads 26.3 um at most; E4's routed figure is not yet read;
+- the top model's `scan_in` arcs differ from flat timing on E2 by up to -349.8 ps of setup and
+  +338.7 ps of hold at SS (`scan_in[11]`; D3 -157.9 and +121.3); time the scan inputs from the
+  netlist in the shift mode;
 - no rebuild from an empty folder at 720f53b yet: D3 took its stages up to the top's detailed route
   from D2's build folder, built from empty at 13fc037 with the same inputs to those stages. A
   rebuild from empty took 5 hours 40 minutes to the layout in D2, with the two ECO rounds' routes
@@ -219,8 +235,6 @@ own checks):
 - every routing in place on the routed top stops at DRT-1231 at a flop pin that no changed net
   reaches (C5 twice, C6 twice, and the bank once in a test), so both ECO rounds route all nets from
   their guides (51 and 50 minutes in D3);
-- one scan hop of 33.0 um in chain 10 (35.3 um up to D1; the stitch plans 23.3 um at most,
-  placement moves the flops afterwards);
 - column 0's padding wire runs beside the trunk's own M6 wire and couples to it (15.2 of 28.9 fF in
   D2); the ECO trim absorbs the late tap, but the tree does not avoid it;
 - top timing closes only by the ECO rounds' repair (D3: setup -55.8 ps and hold -28.9 ps before
