@@ -38,7 +38,8 @@ class Report:
         key = self.key(name)
         rows = [row for row in self.pending if fnmatch.fnmatchcase(key, row)]
         listed = bool(rows)
-        self.used.update(rows)
+        if listed and not ok:
+            self.used.update(rows)
         verdict = "PASS" if ok else ("OPEN" if listed else "FAIL")
         print(f"{verdict} {name}{': ' + detail if detail else ''}")
         self.failed += not ok and not listed

@@ -223,8 +223,11 @@ own checks):
 - scan hops over 30 um: release 1.1 (D3) one of 33.0 um routed in chain 10; E2's routed top five
   (chain 0 two, longest 45.2 um; chain 9 one, 52.7 um; chain 14 two, longest 46.8 um), from a
   stitch that reached the TAP's falling-edge flops across a 45 um gap and left stray groups of
-  chains 9 and 14 beyond gaps. The stitch of e24c5d1 plans none on E3's placement and the check
-  on E3's placed top reads 26.3 um at most; E4's routed figure is not yet read;
+  chains 9 and 14 beyond gaps. On E4's placed top (`3_place.odb`) `scripts/scan_chains.py` finds
+  none: longest hop 26.6 um (chain 12), four top lockup latches (two in chain 0's TAP part, one
+  gap latch each in chains 9 and 14), all on a chain, lengths 1,117 to 1,118. The pending rows for
+  hops are removed, since nothing under them fails on E4; E4's routed figure is not yet read, and
+  the check on the routed top fails if a hop over 30 um appears there;
 - the top model's `scan_in` arcs differ from flat timing on E2 by up to -349.8 ps of setup and
   +338.7 ps of hold at SS (`scan_in[11]`; D3 -157.9 and +121.3); time the scan inputs from the
   netlist in the shift mode;
