@@ -172,7 +172,8 @@ Closed:
   bank's 29 of 30 and 20 of 20), CI passed on 2d1eecd, and the gate-level BIST case passes on
   E1's synthesized top with its final bank (3d08db8);
 - the bank on the current RTL and constraints: SIGNOFF PASS in runs E1 (28 checks, writing the
-  record) and E2 (29, the record passing with the same figures, also under `--release`), with `scan_en` timed in the
+  record) and E2 (29, the record passing with the same figures, also under `--release`), and
+  again (29, record passing) at ee0fcc1 on the same bank layout in E4's build folder, with `scan_en` timed in the
   capture mode (setup +4,625 ps at SS to an SE pin, hold +14.1 ps at FF over all modes) and
   `scan_in` timed from the rising edge;
 - the bank's timing models against the bank's own timing, at each corner in `make handoff`: every
@@ -276,8 +277,9 @@ both levels, takes the bank through placement (with the scan stitch), runs
 the placed bank to its floorplan and scan targets with
 `scripts/check_floorplan.py`. It passed on a clean clone of 04d3fdc (the RTL and constraints of
 section RTL freeze, with the hand-off build's bank model check) with an empty HOME in 52 minutes,
-and on 2d1eecd in 46, each at low priority beside a 13-thread layout run, and earlier on 720f53b
-in 22.9 minutes and on 5df66b2 in 24.9. Later commits change records and documents only.
+on 2d1eecd in 46 and on 6f7dbea (the stitch and flow constraints of run E4) in 58, with three
+sign-off jobs, each beside a 12- or 13-thread layout run, and earlier on 720f53b in 22.9 minutes
+and on 5df66b2 in 24.9. Later commits change the own scan check, records and documents.
 
     make signoff
 
@@ -301,7 +303,9 @@ Each own check is seen to fail on a bad input, for example
         --floorplan tests/cases/floorplan_ring_in_east.py
 
 and the cases under `tests/cases/` and the records under `runs/` give the
-others.
+others. `own-checks` runs one of them itself: `tests/cases/scan_stray_latch.sh`
+adds a stale lockup latch to the placed top, expects `scripts/scan_chains.py`
+to fail on it, and expects a further stitch pass to remove it.
 
 ## Tools
 
