@@ -36,8 +36,11 @@ check of its sign-off, flat timing, the gate-level scan flush and BIST and the h
 gaps between linked flop groups, no chain part ending on a synchronizer's first stage; ec91172:
 each pass removes the lockup latches that its plan no longer names) and in the flow's constraints
 (ec91172: `scan_en` into the TAP's falling-edge flops bounded by 1,150 ps). Run E4 lays the top
-out on them from synthesis, with E2's bank, and had not finished when this was written; the
-layout that completes the repair is E4's, and it is not yet signed off. Until it is, the top and
+out on them from synthesis at 12 threads, with E2's bank (signed off again on it at ee0fcc1,
+**SIGNOFF PASS**, 29 checks). When this was written E4's top had no hop over 30 um on its placed
+top (longest 26.6 um), was routed with no violation, and was in the first ECO round's routing
+after a repair to setup +6.3 ps and hold +6.3 ps in the round's own timing (runs/closure.rst,
+section Run E4). The layout that completes the repair is E4's, and it is not yet signed off. Until it is, the top and
 flat figures below are release 1.1's and do not describe the current RTL.
 
 Run D2 (13fc037) is that clean rebuild. Its bank gives **SIGNOFF PASS** (also under `--release`),
