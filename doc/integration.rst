@@ -27,10 +27,11 @@ The RTL and constraints after release 1.1 change the TAP's update edge, the
 BIST results across ``rst_n``, the timing of ``scan_en`` in the capture mode
 and the bank's ``scan_in`` budget. Run E2 laid them out; its bank gives SIGNOFF
 PASS and its top SIGNOFF FAIL (the done synchronizer on a chain's end, and
-``scan_en`` into the TAP's falling-edge flops in capture). Run E4 lays the top
-out again on the mended stitch and constraints and is not yet signed off.
-Figures in these notes that do not name E2 are release 1.1's or older and were
-not read on the current RTL.
+``scan_en`` into the TAP's falling-edge flops in capture). The mended stitch
+and constraints have no finished top layout yet: run E5 lays both levels out
+again from an empty folder, and its bank gives SIGNOFF PASS under the release
+bars. Figures in these notes that do not name E2 are release 1.1's or older
+and were not read on the current RTL.
 
 
 Views
