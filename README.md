@@ -34,7 +34,8 @@ Layouts of the current RTL:
 |---|---|---|---|---|
 | E2 | 2d1eecd (RTL and constraints of 8cb46c7, the stitch before e24c5d1) | empty folder, 13 threads | finished | bank **SIGNOFF PASS** (29, also `--release`); top **SIGNOFF FAIL** on `crossings` and `slack` |
 | E4 | ec91172 | E2's bank; top from synthesis, 12 threads | top routed with no violation; lost with its machine in the first ECO round | bank **SIGNOFF PASS** again at ee0fcc1 (29) |
-| E5 | f5f8527 (layout inputs of ec91172) | empty folder; bank 13 threads, top 12 | bank finished; top placed (scan chain check passes) and in detailed routing when this was written | bank **SIGNOFF PASS** under `--release` (29); top not yet |
+| E5 | f5f8527 (layout inputs of ec91172) | empty folder; bank 13 threads, top 12 | bank finished; top routed with no violation and through its first ECO round; stopped in the second with the session, its build folder lost with the machine | bank **SIGNOFF PASS** under `--release` (29); top none |
+| E6 | 86c2d3d (layout inputs of ec91172) | empty folder, as E5 | under way when this was written | none yet |
 
 E2's top failed `crossings` because its stitch ended chain 0's TCK part on the done synchronizer's
 first stage, and `slack` because `scan_en` reached the TAP's falling-edge flops, which get half a
@@ -42,7 +43,7 @@ test period in the capture mode, 321.7 ps late at SS (nine endpoints); its route
 five scan hops over 30 um. The stitch of e24c5d1 and ec91172 and the flow bound of ec91172 answer
 all three; on E4's placed top the scan chain check passed with no hop over 30 um. Whether they
 hold on a routed, signed-off top is not yet shown (section Status, Open). Records:
-runs/closure.rst, sections Run E2, Run E4 and Run E5.
+runs/closure.rst, sections Run E2, Run E4, Run E5 and Run E6.
 
 ## Changes since release 1.1
 
@@ -202,7 +203,7 @@ latch case, records and documents.
 builds both levels from RTL to GDS with the ECO stage (at the top, with its second round), writes the bank's views, signs off the bank
 and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
 (`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
-Its runs from an empty folder (C1, C2, C4, D1, D2 and E2; E5 is under way) and the runs that carried such a
+Its runs from an empty folder (C1, C2, C4, D1, D2, E2 and E5, which stopped with its session; E6 is under way) and the runs that carried such a
 run on (C5, C6, D3, E4) are recorded in runs/closure.rst with any step that was run by hand.
 A stage is redone when its inputs are newer, and a bank view or ECO result is copied
 only when its content changed. `make layout` first dates each tracked file by the last commit that
