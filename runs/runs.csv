@@ -60,3 +60,4 @@ esu_bank,finish,0.0101,,0.0141,0,0,4351,8cb46c7 (run E1, clean rebuild with the 
 esu_bank,finish,0.0101,,0.0141,0,0,4351,2d1eecd (run E2, clean rebuild of E1's inputs at 13 threads; same figures as E1; sign-off SIGNOFF PASS 29, record passes; --release SIGNOFF PASS 29)
 elorn_esu,finish,-0.3217,-2.017,0.0100,0,0,9191,2d1eecd (run E2, clean rebuild at 13 threads; func setup +0.0100 at SS; the miss is capture at SS on scan_en into the TAP falling-edge flops; sign-off SIGNOFF FAIL on crossings and slack; routed scan hops over 30 um: 5 in chains 0 9 14)
 esu_bank,finish,0.0101,,0.0141,0,0,4351,f5f8527 (run E5, clean rebuild of the layout inputs of ec91172 at 13 threads; same figures as E1 and E2; --release SIGNOFF PASS 29)
+esu_bank,finish,0.0101,,0.0141,0,0,4351,86c2d3d (run E6, clean rebuild of the layout inputs of ec91172 at 13 threads; byte-identical to E5; --release SIGNOFF PASS 29)

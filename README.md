@@ -35,7 +35,7 @@ Layouts of the current RTL:
 | E2 | 2d1eecd (RTL and constraints of 8cb46c7, the stitch before e24c5d1) | empty folder, 13 threads | finished | bank **SIGNOFF PASS** (29, also `--release`); top **SIGNOFF FAIL** on `crossings` and `slack` |
 | E4 | ec91172 | E2's bank; top from synthesis, 12 threads | top routed with no violation; lost with its machine in the first ECO round | bank **SIGNOFF PASS** again at ee0fcc1 (29) |
 | E5 | f5f8527 (layout inputs of ec91172) | empty folder; bank 13 threads, top 12 | bank finished; top routed with no violation and through its first ECO round; stopped in the second with the session, its build folder lost with the machine | bank **SIGNOFF PASS** under `--release` (29); top none |
-| E6 | 86c2d3d (layout inputs of ec91172) | empty folder, as E5 | under way when this was written | none yet |
+| E6 | 86c2d3d (layout inputs of ec91172) | empty folder, as E5 | bank finished, byte-identical to E5's; top under way when this was written | bank **SIGNOFF PASS** under `--release` (29); top not yet |
 
 E2's top failed `crossings` because its stitch ended chain 0's TCK part on the done synchronizer's
 first stage, and `slack` because `scan_en` reached the TAP's falling-edge flops, which get half a
