@@ -28,9 +28,10 @@ BIST results across ``rst_n``, the timing of ``scan_en`` in the capture mode
 and the bank's ``scan_in`` budget. Run E2 laid them out; its bank gives SIGNOFF
 PASS and its top SIGNOFF FAIL (the done synchronizer on a chain's end, and
 ``scan_en`` into the TAP's falling-edge flops in capture). The mended stitch
-and constraints have no finished top layout yet: run E5 lays both levels out
-again from an empty folder, and its bank gives SIGNOFF PASS under the release
-bars. Figures in these notes that do not name E2 are release 1.1's or older
+and constraints have no finished top layout yet: runs E5 and E6 laid both
+levels out again from an empty folder, and their banks, byte-identical, give
+SIGNOFF PASS under the release bars; both stopped with their working sessions
+before the top's finish. Figures in these notes that do not name E2 are release 1.1's or older
 and were not read on the current RTL.
 
 

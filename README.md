@@ -35,7 +35,7 @@ Layouts of the current RTL:
 | E2 | 2d1eecd (RTL and constraints of 8cb46c7, the stitch before e24c5d1) | empty folder, 13 threads | finished | bank **SIGNOFF PASS** (29, also `--release`); top **SIGNOFF FAIL** on `crossings` and `slack` |
 | E4 | ec91172 | E2's bank; top from synthesis, 12 threads | top routed with no violation; lost with its machine in the first ECO round | bank **SIGNOFF PASS** again at ee0fcc1 (29) |
 | E5 | f5f8527 (layout inputs of ec91172) | empty folder; bank 13 threads, top 12 | bank finished; top routed with no violation and through its first ECO round; stopped in the second with the session, its build folder lost with the machine | bank **SIGNOFF PASS** under `--release` (29); top none |
-| E6 | 86c2d3d (layout inputs of ec91172) | empty folder, as E5 | bank finished, byte-identical to E5's; top under way when this was written | bank **SIGNOFF PASS** under `--release` (29); top not yet |
+| E6 | 86c2d3d (layout inputs of ec91172) | empty folder; bank 13 threads, top 12 up to global routing, then 15 | bank finished, byte-identical to E5's; top as E5's through global routing (scan chain check passes on it), routed with no violation; stopped with the session in its first ECO round's route | bank **SIGNOFF PASS** under `--release` (29); top none |
 
 E2's top failed `crossings` because its stitch ended chain 0's TCK part on the done synchronizer's
 first stage, and `slack` because `scan_en` reached the TAP's falling-edge flops, which get half a
@@ -124,8 +124,9 @@ Closed:
 
 - the BIST control faults of release 1.1 in the RTL: `test=tap` and `test=tapreset` fail before
   8cb46c7 and pass after it; the function and mutant checks pass at both levels (CI);
-- the bank on the current RTL and constraints: SIGNOFF PASS in E2 (29 checks, also under `--release`) and in E5, an empty-folder rebuild of the
-  layout inputs of ec91172, under `--release` (29, the record passing with E2's figures), with
+- the bank on the current RTL and constraints: SIGNOFF PASS in E2 (29 checks, also under `--release`) and in E5 and E6, empty-folder rebuilds of
+  the layout inputs of ec91172 (byte-identical banks), under `--release` (29, the record passing
+  with E2's figures), with
   `scan_en` timed in the capture mode (setup +4,625 ps at SS to an SE pin, hold +14.1 ps at FF over
   all modes) and `scan_in` timed from the rising edge;
 - the bank's timing models against the bank's own timing in `make handoff`: every input arc,
@@ -143,20 +144,23 @@ Open, each a miss until a signed-off layout shows otherwise (rows in
 - **the top on the current RTL is not signed off**, so the following items of the change have no
   layout verdict: the gate-level BIST run and scan flush on its final netlists; `crossings` with
   the done synchronizer's first stage feeding only the second; capture setup of `scan_en` into the
-  TAP's falling-edge flops (E2 -321.7 ps at SS; the flow's repair on E4 ended at -52.3 ps under a
-  bound about 170 ps tighter than capture, so about +100 ps is expected, an estimate); the BIST
+  TAP's falling-edge flops (E2 -321.7 ps at SS; a probe of E5's routed top before its ECO step, with
+  scripts that were not committed, read +638.8 ps at SS, through five buffers in 299 ps); the BIST
   results' crossing entry into TCK, which rests on the RTL change;
 - scan hops over 30 um: release 1.1 has one of 33.0 um (chain 10); E2's routed top had five
-  (longest 52.7 um); the placed tops of E4 and E5 have none (longest 26.6 um, chain 12; four lockup latches, all on a chain); no routed figure of
-  the current stitch yet;
+  (longest 52.7 um); the placed tops of E4, E5 and E6 and E6's globally routed top have none
+  (longest 26.6 um, chain 12; four lockup latches, all on a chain); no figure of the current stitch
+  on a finished top yet;
 - the top model's `scan_in` arcs differ from flat timing: -349.8 ps of setup and +338.7 ps of hold
   at SS on `scan_in[11]` on E2 (D3 -157.9 and +121.3); time the scan inputs from the netlist in
   the shift mode (doc/integration.rst, section Model accuracy);
 - every routing in place on the routed top stops at DRT-1231 at a flop pin that no changed net
-  reaches, so both ECO rounds route all nets from their guides (about 80 minutes each at 12 or 13
-  threads), and a rebuild from an empty folder takes about 9 hours, longer than a working session
-  of this project's machine; top timing closes only by those rounds (D3: setup -55.8 ps and hold
-  -28.9 ps before them);
+  reaches (on E6's bank too, with 20 nets unrouted and with or without the router's own pin
+  access; cause not found), so both ECO rounds route all nets from their guides, and the top's
+  timing closes only by those rounds (D3: setup -55.8 ps and hold -28.9 ps before them). A rebuild
+  from an empty folder is longer than a working session: E5 reached the end of the top's first ECO
+  round 3 hours 16 minutes after it began; on E6's machine the bank took 66 minutes, the top 3 hours
+  4 minutes to a routed database, and its first ECO round had not ended 1 hour 40 minutes later;
 - column 0's padding wire runs beside the trunk's own M6 wire and couples to it (15.2 of 28.9 fF in
   D2); the ECO trim absorbs the late tap, but the tree does not avoid it;
 - wide trunk wires were studied and not adopted: the platform's extraction rules hold one width a
@@ -203,7 +207,7 @@ latch case, records and documents.
 builds both levels from RTL to GDS with the ECO stage (at the top, with its second round), writes the bank's views, signs off the bank
 and then, side by side, the top, the project's own checks (`own-checks`) and the hand-off build
 (`handoff`), and last scales the IR drop (`ir-scaling`). Run it without `-j`. It runs outside CI.
-Its runs from an empty folder (C1, C2, C4, D1, D2, E2 and E5, which stopped with its session; E6 is under way) and the runs that carried such a
+Its runs from an empty folder (C1, C2, C4, D1, D2 and E2; E5 and E6 stopped with their sessions before the top's finish) and the runs that carried such a
 run on (C5, C6, D3, E4) are recorded in runs/closure.rst with any step that was run by hand.
 A stage is redone when its inputs are newer, and a bank view or ECO result is copied
 only when its content changed. `make layout` first dates each tracked file by the last commit that
